@@ -83,17 +83,68 @@ from = ["can_rx", "fr_rxd_a", "fr_rxd_b", "trig_in", "stop_in", "sync_in"]
 modes = ["func"]
 reason = "Outside pins with no clock at the board; each passes a two-flop synchronizer in the clk domain."
 
+# SPI flops on the raw reset, ahead of the reset entry so that it takes only the chains
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = [
+  "u_spi_slave.bit_count", "u_spi_slave.shift", "u_spi_slave.command", "u_spi_slave.read_phase",
+  "u_spi_slave.request_toggle", "u_spi_slave.access_write", "u_spi_slave.access_addr",
+  "u_spi_slave.access_wdata", "u_spi_slave.u_ack_sync.stage1", "u_spi_slave.u_ack_sync.q",
+]
+modes = ["func"]
+reason = "spi_sclk runs only during transfers, so the SPI flops take rst_n directly, with no synchronizer. The first transfer may start only 200 ns after rst_n rises, so at the release spi_sclk is still or spi_cs_n is high, which holds the bit counter and shift register in reset. No command or write edge can then occur, so every other SPI flop (request toggle, holding registers, acknowledge synchronizer) has its reset value at its D input, and a release close to an spi_sclk edge cannot change it."
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "The chip reset asserts asynchronously and is released through a reset synchronizer in the clk and rmii_ref_clk domains; the SPI flops take it directly while spi_sclk is stopped."
+reason = "The chip reset asserts asynchronously and is released through two-flop reset synchronizers: u_rst_sync_core, the clock divider's and the capture output registers' in the clk domain, and u_rst_sync_rmii in the rmii_ref_clk domain."
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "In test mode the reset synchronizers are bypassed and the tester drives rst_n in step with clk, so scan patterns control every flop's reset."
+
+# RMII FIFO pointers and the RMII software reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rmii_rx[*].u_fifo.write_gray", "u_rmii_rx[*].u_fifo.write_count[2]"]
+reason = "Gray-coded write pointer of each RMII FIFO, each bit through a two-flop synchronizer into clk. A write changes one bit, and the SDC bounds every bit to one core cycle, so the synchronized pointer is the old or the new value. Synthesis merged the top Gray bit into write_count[2], the top bit of the binary count, which is the same register. The pointer returns to zero only in the RMII software reset, while the read side is held until that reset has come back through u_reset_echo_sync."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.ctrl[1]"]
+reason = "CTRL.RMII_RESET, a register bit that changes only on an SPI write and is held for at least 3 rmii_ref_clk and 3 clk cycles, into the two-flop synchronizer u_soft_reset_sync of each receiver's write side."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rmii_rx[*].u_soft_reset_sync.q"]
+reason = "The write side's software reset, returned to clk through the two-flop synchronizer u_reset_echo_sync. The read side stays held until it has risen and fallen again."
+
+# RMII FIFO words
+[[crossing]]
+scheme = "qualified"
+from = ["u_rmii_rx[*].u_fifo.g_entry[*].value"]
+reason = "Each FIFO entry is written on the rmii_ref_clk edge that advances the Gray write pointer, and is read in clk only once read_empty, from the synchronized pointer, shows it written: every clk register that takes entry data is enabled by read_enable. The writer makes at most one entry every four rmii_ref_clk cycles (three in a row at a frame's end) and the reader takes one every two clk cycles, so no entry of the eight is written again while it waits to be read."
+
+# SPI toggle handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spi_slave.request_toggle", "u_spi_slave.ack_toggle"]
+reason = "Toggle handshake: the request toggle flips once per access into the two-flop synchronizer u_request_sync in clk, and the acknowledge toggle flips once per access back into u_ack_sync in spi_sclk. Two requests are at least eight spi_sclk edges (400 ns at 20 MHz) apart, far longer than the three clk cycles that a request takes to be seen."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi_slave.access_write", "u_spi_slave.access_addr", "u_spi_slave.access_wdata"]
+reason = "SPI holding registers: they load only on the spi_sclk edge that flips the request toggle and then hold until the next request, at least eight spi_sclk edges later. The clk side uses them only in the access_valid cycle, which follows from u_request_sync, and the SDC bounds each path to two core cycles."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi_slave.read_data"]
+to = ["u_spi_slave.shift"]
+reason = "Read data is captured in the clk cycle that flips the acknowledge toggle and holds until the next request. The shift register loads it at the last dummy edge only when the acknowledge has come through u_ack_sync (answered); otherwise it sends zeros."
 
 # scan added by the flow
 [[inserted]]
