@@ -101,9 +101,11 @@ export GRT_ADJUST_UPPER = 0.1
 export GRT_CONGESTION_ITERATIONS = 20
 export ANTENNA_MARGIN_PCT = 30
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-# Metal2 is crowded at these adjustments: the detailed router's first pass leaves about 44,000
-# markers and each later pass takes about nine minutes, so the passes are capped.
-export DETAILED_ROUTE_ITERATIONS = 3
+# Metal2 is crowded at these adjustments: the detailed router's first three passes leave about
+# 44,000, 23,000 and 23,000 markers at about ten minutes each, and the fourth 1,258 in five
+# minutes (run 013). Later passes work only round the markers left, so the router runs on until
+# it is clean or reaches this cap.
+export DETAILED_ROUTE_ITERATIONS = 30
 # The ECO routes its changed nets and takes a few more passes at what the routing stage left.
 export ECO_ROUTE_ITERATIONS = 3
 

@@ -44,6 +44,19 @@ $(BUILD_DIR)/reports/4_place_%.rpt: $(BUILD_DIR)/4_place.odb $(FLOW_DIR)/scripts
 	  $(OPENROAD) $(FLOW_DIR)/scripts/report_timing.tcl 2>&1 | tee $@.log
 	mv $@.log $@
 
+# Timing of any stage's database, one corner a session in each mode, with placement
+# parasitics: make stage-timing STAGE=5_cts (runs in parallel under make -j).
+STAGE ?= 5_cts
+STAGE_REPORTS = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(BUILD_DIR)/reports/$(STAGE).$(mode).$(corner).rpt))
+.PHONY: stage-timing
+stage-timing: $(STAGE_REPORTS)
+	@grep -H "^worst slack\|^tns" $(STAGE_REPORTS)
+
+$(BUILD_DIR)/reports/$(STAGE).%.rpt: $(BUILD_DIR)/$(STAGE).odb $(FLOW_DIR)/scripts/report_stage.tcl $(STAGE_SCRIPTS)
+	set -o pipefail; REPORT_DB=$< REPORT_MODE=$(word 1,$(subst ., ,$*)) REPORT_CORNER=$(word 2,$(subst ., ,$*)) \
+	  openroad -no_init -exit -threads 1 $(FLOW_DIR)/scripts/report_stage.tcl >$@.log 2>&1
+	mv $@.log $@
+
 # congestion of the placed design, by global routing; about 17 minutes, so not part of place
 route-estimate: $(BUILD_DIR)/4_place.odb $(FLOW_DIR)/scripts/route_estimate.tcl
 	set -o pipefail; $(OPENROAD) $(FLOW_DIR)/scripts/route_estimate.tcl 2>&1 | tee $(BUILD_DIR)/logs/4_route_estimate.log

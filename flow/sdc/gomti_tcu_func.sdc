@@ -86,8 +86,11 @@ set_input_delay {*}$core_reference 0.0 $async_inputs
 set_max_delay 8.695 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 # The reset also releases spi_miso through the pad's enable. Bound that pin to pin path to
-# 10 ns beside the port's 20 ns output delay.
-set_max_delay 30.0 -from [get_ports rst_n] -to [get_ports spi_miso]
+# 10 ns beside the port's 20 ns output delay. The bond pad over the pad cell is the same node
+# as the port, and its pin ends the same path in the layout, so it takes the same bound; the
+# synthesized netlist has no bond pads.
+set_max_delay 30.0 -from [get_ports rst_n] \
+  -to [concat [get_ports spi_miso] [get_pins -quiet IO_BOND_u_pad_spi_miso/pad]]
 # asynchronous output
 # trig_out is a level for the logger, with no clock at the board; bound its register to pin
 # delay to one core cycle, without hold. The output delay of 0 only gives the port a clock.
