@@ -52,6 +52,343 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
+# core supply pad straps
+# The kit's supply pads carry their core rails 2 to 40 um inside the edge that faces the core,
+# on TopMetal1, and on TopMetal2 too for VDD. pdngen's -connect_to_pads drops a strap wherever
+# that TopMetal2 pin lies under it, and none of its vertical straps survives, so the VDD pads on
+# the west and east and every supply pad on the north reached the ring only through the pad
+# ring's rails. Each core supply pad is joined here by straps of its own, in place of the
+# other net's straps that pdngen put over it: TopMetal2 where
+# the other net's ring does not cross the way, else TopMetal1 under that ring. A
+# strap is at most 30 um wide, beyond which the kit wants slits, and keeps 5 um from every
+# other shape on its layer (TM2.bR).
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
+set strap_max [expr {round(30.0 * $dbu)}]
+set strap_min [expr {round(5.0 * $dbu)}]
+set strap_space [expr {round(5.0 * $dbu)}]
+set strap_need [expr {round(20.0 * $dbu)}]
+set top1 [$tech findLayer TopMetal1]
+set top2 [$tech findLayer TopMetal2]
+set cut [$tech findLayer TopVia2]
+
+# Turn a master's point by an orientation.
+proc orient_point {orient x y} {
+  switch $orient {
+    R0 { return [list $x $y] }
+    R90 { return [list [expr {-$y}] $x] }
+    R180 { return [list [expr {-$x}] [expr {-$y}]] }
+    R270 { return [list $y [expr {-$x}]] }
+    MX { return [list $x [expr {-$y}]] }
+    MY { return [list [expr {-$x}] $y] }
+    MXR90 { return [list $y $x] }
+    MYR90 { return [list [expr {-$y}] [expr {-$x}]] }
+  }
+  error "unknown orientation $orient"
+}
+
+# Find a pin's rectangles on one layer in die coordinates.
+proc pin_rects {inst pin_name layer} {
+  set master [$inst getMaster]
+  set bbox [$inst getBBox]
+  set orient [$inst getOrient]
+  lassign [orient_point $orient 0 0] ax ay
+  lassign [orient_point $orient [$master getWidth] [$master getHeight]] bx by
+  set dx [expr {[$bbox xMin] - min($ax, $bx)}]
+  set dy [expr {[$bbox yMin] - min($ay, $by)}]
+  set rects {}
+  foreach mpin [[$master findMTerm $pin_name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne $layer} {
+        continue
+      }
+      lassign [orient_point $orient [$box xMin] [$box yMin]] ax ay
+      lassign [orient_point $orient [$box xMax] [$box yMax]] bx by
+      lappend rects [list [expr {min($ax, $bx) + $dx}] [expr {min($ay, $by) + $dy}] \
+        [expr {max($ax, $bx) + $dx}] [expr {max($ay, $by) + $dy}]]
+    }
+  }
+  return $rects
+}
+
+# Place an array of TopVia2 cuts that fills a rectangle with 1 um of enclosure.
+proc via_array {swire rect} {
+  global block dbu top1 top2 cut
+  lassign $rect x0 y0 x1 y1
+  set size [expr {round(0.9 * $dbu)}]
+  set space [expr {round(1.06 * $dbu)}]
+  set enclosure [expr {round(1.0 * $dbu)}]
+  set columns [expr {($x1 - $x0 - 2 * $enclosure + $space) / ($size + $space)}]
+  set rows [expr {($y1 - $y0 - 2 * $enclosure + $space) / ($size + $space)}]
+  if {$columns < 1 || $rows < 1} {
+    error "no room for a TopVia2 cut in $rect"
+  }
+  set name "pad_strap_via_${columns}x${rows}"
+  set via [$block findVia $name]
+  if {$via eq "NULL"} {
+    set via [odb::dbVia_create $block $name]
+    set params [odb::dbViaParams]
+    $params setBottomLayer $top1
+    $params setCutLayer $cut
+    $params setTopLayer $top2
+    $params setXCutSize $size
+    $params setYCutSize $size
+    $params setXCutSpacing $space
+    $params setYCutSpacing $space
+    foreach side {XBottom YBottom XTop YTop} {
+      $params set${side}Enclosure [expr {round(0.5 * $dbu)}]
+    }
+    $params setNumCutRows $rows
+    $params setNumCutCols $columns
+    $via setViaParams $params
+  }
+  odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+}
+
+set core [$block getCoreArea]
+set strap_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  switch $master {
+    sg13g2_IOPadVdd { set net_name VDD; set pin_name vdd }
+    sg13g2_IOPadVss { set net_name VSS; set pin_name vss }
+    default { continue }
+  }
+  set net [$block findNet $net_name]
+  set pad [$inst getBBox]
+
+  # Find the side, with the strap's axis: along runs from the pad to the core, across along the
+  # pad's edge.
+  if {[$pad xMax] <= [$core xMin]} {
+    set side west; set along 0
+  } elseif {[$pad xMin] >= [$core xMax]} {
+    set side east; set along 0
+  } elseif {[$pad yMax] <= [$core yMin]} {
+    set side south; set along 1
+  } else {
+    set side north; set along 1
+  }
+  set across [expr {1 - $along}]
+  set pad_box [list [$pad xMin] [$pad yMin] [$pad xMax] [$pad yMax]]
+
+  # Find the net's ring side that faces the pad.
+  set ring {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "RING"} {
+        continue
+      }
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set length [expr {[lindex $rect [expr {2 + $across}]] - [lindex $rect $across]}]
+      set thickness [expr {[lindex $rect [expr {2 + $along}]] - [lindex $rect $along]}]
+      if {$length < $thickness} {
+        continue
+      }
+      set position [lindex $rect $along]
+      if {$ring eq "" || ($side in {west south} && $position < [lindex $ring 1 $along])
+          || ($side in {east north} && $position > [lindex $ring 1 $along])} {
+        set ring [list [$box getTechLayer] $rect]
+      }
+    }
+  }
+  lassign $ring ring_layer ring_rect
+
+  # Run from the pad to the ring's inner edge.
+  if {$side in {west south}} {
+    set ring_far [lindex $ring_rect [expr {2 + $along}]]
+    set pad_edge [lindex $pad_box [expr {2 + $along}]]
+  } else {
+    set ring_far [lindex $ring_rect $along]
+    set pad_edge [lindex $pad_box $along]
+  }
+
+  # Take TopMetal2 unless the other net's ring crosses the way on it.
+  set low [expr {min($ring_far, $pad_edge)}]
+  set high [expr {max($ring_far, $pad_edge)}]
+  set strap_layer $top2
+  foreach other [$block getNets] {
+    if {$other eq $net || ![$other isSpecial]} {
+      continue
+    }
+    foreach swire [$other getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getWireShapeType] eq "RING" && [$box getTechLayer] eq $top2} {
+          set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          if {[lindex $rect $along] < $high && [lindex $rect [expr {2 + $along}]] > $low
+              && [lindex $rect $across] < [lindex $pad_box [expr {2 + $across}]]
+              && [lindex $rect [expr {2 + $across}]] > [lindex $pad_box $across]} {
+            set strap_layer $top1
+          }
+        }
+      }
+    }
+  }
+
+  # Land on the pad's rail on the strap's layer, else on TopMetal1 through cuts; the rail is the
+  # pin rectangle within 60 um of the core edge.
+  set landing {}
+  foreach layer [list $strap_layer $top1] {
+    foreach rect [pin_rects $inst $pin_name $layer] {
+      set near [expr {$side in {west south} ? $pad_edge - [lindex $rect [expr {2 + $along}]]
+        : [lindex $rect $along] - $pad_edge}]
+      if {$near < round(60.0 * $dbu)} {
+        set landing [list $layer $rect]
+        break
+      }
+    }
+    if {$landing ne ""} {
+      break
+    }
+  }
+  if {$landing eq ""} {
+    error "[$inst getName]: no $pin_name rail near the core edge"
+  }
+  lassign $landing landing_layer landing_rect
+  if {$side in {west south}} {
+    set start [lindex $landing_rect $along]
+  } else {
+    set start [lindex $landing_rect [expr {2 + $along}]]
+  }
+  set feed [expr {([lindex $landing_rect $along] + [lindex $landing_rect [expr {2 + $along}]]) / 2}]
+  set along_low [expr {min($start, $ring_far)}]
+  set along_high [expr {max($start, $ring_far)}]
+
+  # Remove pdngen's straps of the other net from this pad, with their cuts and the patches of
+  # their via stacks, to make room.
+  set removed {}
+  foreach other [$block getNets] {
+    if {$other eq $net || ![$other isSpecial]} {
+      continue
+    }
+    foreach swire [$other getSWires] {
+      set straps {}
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} {
+          continue
+        }
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[lindex $rect $across] >= [lindex $pad_box $across]
+            && [lindex $rect [expr {2 + $across}]] <= [lindex $pad_box [expr {2 + $across}]]
+            && [lindex $rect $along] < [lindex $pad_box [expr {2 + $along}]]
+            && [lindex $rect [expr {2 + $along}]] > [lindex $pad_box $along]} {
+          lappend straps $rect
+          lappend removed $box
+        }
+      }
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getWireShapeType] ne "DRCFILL"} {
+          continue
+        }
+        foreach rect $straps {
+          lassign $rect x0 y0 x1 y1
+          if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+            lappend removed $box
+            break
+          }
+        }
+      }
+    }
+  }
+  foreach box $removed {
+    odb::dbSBox_destroy $box
+  }
+
+  set width_total 0
+
+  # Free stretches across the landing, 5 um inside the pad and 5 um from every other shape on
+  # the strap's layer but the ring.
+  set free [list [list [expr {max([lindex $landing_rect $across], [lindex $pad_box $across] + $strap_space)}] \
+    [expr {min([lindex $landing_rect [expr {2 + $across}]], [lindex $pad_box [expr {2 + $across}]] - $strap_space)}]]]
+  foreach other [$block getNets] {
+    if {![$other isSpecial]} {
+      continue
+    }
+    foreach swire [$other getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $strap_layer} {
+          continue
+        }
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$rect eq $ring_rect || [lindex $rect $along] >= $along_high
+            || [lindex $rect [expr {2 + $along}]] <= $along_low} {
+          continue
+        }
+        # count pdngen's own straps from this pad to the ring
+        if {$other eq $net && [lindex $rect $along] <= $along_low && [lindex $rect [expr {2 + $along}]] >= $along_high
+            && [lindex $rect $across] >= [lindex $pad_box $across]
+            && [lindex $rect [expr {2 + $across}]] <= [lindex $pad_box [expr {2 + $across}]]} {
+          incr width_total [expr {[lindex $rect [expr {2 + $across}]] - [lindex $rect $across]}]
+        }
+        set cut_low [expr {[lindex $rect $across] - $strap_space}]
+        set cut_high [expr {[lindex $rect [expr {2 + $across}]] + $strap_space}]
+        set kept {}
+        foreach stretch $free {
+          lassign $stretch a b
+          if {$cut_high <= $a || $cut_low >= $b} {
+            lappend kept $stretch
+            continue
+          }
+          if {$cut_low > $a} {
+            lappend kept [list $a $cut_low]
+          }
+          if {$cut_high < $b} {
+            lappend kept [list $cut_high $b]
+          }
+        }
+        set free $kept
+      }
+    }
+  }
+
+  # Split each stretch into straps of at most 30 um, 5 um apart.
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach stretch $free {
+    lassign $stretch a b
+    set count [expr {int(ceil(double($b - $a + $strap_space) / ($strap_max + $strap_space)))}]
+    if {$count < 1} {
+      continue
+    }
+    set width [expr {($b - $a - ($count - 1) * $strap_space) / $count}]
+    if {$width < $strap_min} {
+      continue
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      set low [expr {$a + $index * ($width + $strap_space)}]
+      set strap [lrepeat 4 0]
+      lset strap $across $low
+      lset strap [expr {2 + $across}] [expr {$low + $width}]
+      lset strap $along $along_low
+      lset strap [expr {2 + $along}] $along_high
+      odb::dbSBox_create $swire $strap_layer {*}$strap STRIPE
+
+      # cuts where the strap meets the ring or the rail on the other top metal
+      foreach {layer rect} [list $ring_layer $ring_rect $landing_layer $landing_rect] {
+        if {$layer ne $strap_layer} {
+          set overlap $strap
+          lset overlap $along [lindex $rect $along]
+          lset overlap [expr {2 + $along}] [lindex $rect [expr {2 + $along}]]
+          via_array $swire $overlap
+        }
+      }
+      incr width_total $width
+      incr strap_count
+      set point [lrepeat 2 0]
+      lset point $across [expr {$low + $width / 2}]
+      lset point $along $feed
+      puts [format "pad strap %s %s on %s, %.2f um wide, %.2f um long, pad end at %.3f %.3f" \
+        [$inst getName] $net_name [$strap_layer getName] [expr {double($width) / $dbu}] \
+        [expr {double($along_high - $along_low) / $dbu}] \
+        [expr {double([lindex $point 0]) / $dbu}] [expr {double([lindex $point 1]) / $dbu}]]
+    }
+  }
+  if {$width_total < $strap_need} {
+    error "[$inst getName]: only [expr {double($width_total) / $dbu}] um of strap to the $net_name ring"
+  }
+  puts [format "%s joins the %s ring over %.2f um of strap" [$inst getName] $net_name [expr {double($width_total) / $dbu}]]
+}
+puts "$strap_count pad straps"
+
 # check the grid
 global_connect
 check_supplies pdn
