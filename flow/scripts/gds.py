@@ -142,19 +142,46 @@ checkerboard = [(1, (0, 0, 4.9, 4.9)), (5, (6.0, 0, 10.9, 4.9)), (5, (0, 6.0, 4.
 rest = fill(front_area, checkerboard, 12.0, "front_end")
 fill(rest, [(1, (0, 0, 3.4, 3.4))], 5.0, "activ")
 
+
+def fill_passes(area, number, passes, label):
+    """Fill an area in passes of squares, each pass into what the one before left, each free
+    polygon with its own origin, so that narrow gaps between wires take fill too."""
+    rest = area
+    for size, space in passes:
+        cell = stream.create_cell(f"fill_{label}_{size}")
+        cell.shapes(layer(number, 22)).insert(pya.Box(0, 0, um(size), um(size)))
+        parts = pya.Region()
+        unfilled = pya.Region()
+        before = design.child_instances()
+        design.fill_region(rest, cell.cell_index(), cell.bbox(), pya.Vector(um(size + space), 0),
+                           pya.Vector(0, um(size + space)), None, parts, pya.Vector(um(space), um(space)),
+                           unfilled)
+        log(f"{label}: {design.child_instances() - before} fill arrays of {size} um")
+        rest = parts + unfilled
+
+
 # metal fill
-# Squares 0.8 um clear of any metal of their layer and 2 um clear of pads. Metal1 and Metal2,
-# which the cells and the memories fill least, take larger squares, and Metal1 also keeps out
-# of the cells. Metal5 may cross the memories, which draw nothing on it.
-metals = {"metal1": (8, 3.0, 0.6), "metal2": (10, 3.0, 0.6), "metal3": (30, 2.4, 1.2),
-          "metal4": (50, 2.4, 1.2), "metal5": (67, 2.4, 1.2)}
-for label, (number, size, space) in metals.items():
+# Squares 2 um clear of pads, and of the memories below Metal5, which draw nothing on it.
+# Metal1 also keeps out of the cells. The routing at the centre of the core leaves Metal2 and
+# Metal5 too little room for 3 um squares 0.8 um clear of the wires, and the kit's density
+# deck found 21% of Metal2 and 24% of Metal5 in its windows there (at least 25%). These two
+# layers are filled 0.5 um clear of wires in two passes, large squares and then 1.2 um
+# squares, each free polygon from its own origin (kit: fill at least 1 um wide, 0.42 um from
+# metal and from other fill).
+metals = {"metal1": (8, [(3.0, 0.6)], 0.8), "metal2": (10, [(3.0, 0.6), (1.2, 0.5)], 0.5),
+          "metal3": (30, [(2.4, 1.2)], 0.8), "metal4": (50, [(2.4, 1.2)], 0.8),
+          "metal5": (67, [(2.4, 1.2), (1.2, 0.5)], 0.5)}
+for label, (number, passes, clearance) in metals.items():
     drawn = shapes_of((number, 0), (number, 2))
     keepout = (pads if number == 67 else blocks).sized(um(2.0))
-    area = inner.sized(-um(2.0)) - drawn.sized(um(0.8)) - keepout - shapes_of((160, 0)).sized(um(1.0))
+    area = inner.sized(-um(2.0)) - drawn.sized(um(clearance)) - keepout - shapes_of((160, 0)).sized(um(1.0))
     if number == 8:
         area -= cells.sized(um(0.8))
-    fill(area, [(number, (0, 0, size, size))], size + space, label)
+    if len(passes) == 1:
+        size, space = passes[0]
+        fill(area, [(number, (0, 0, size, size))], size + space, label)
+    else:
+        fill_passes(area, number, passes, label)
 
 # top metal fill, 3 um clear of the grid's straps and rings
 for label, number in {"topmetal1": 126, "topmetal2": 134}.items():
