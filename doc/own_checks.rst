@@ -66,6 +66,13 @@ Checks
        core rows count. ``OWN_IR_LABEL`` adds a label to the image names, for maps before
        and after a fix.
      - ``ir/`` of a whole sign-off run
+   * - ``signal-layers``, ``signal_layers.py``
+     - Every wire and via of every signal and clock net lies on Metal1 to Metal5 (statement
+       of work, routing), and every port above Metal5 is the TopMetal2 face of a
+       ``bondpad_70x70`` cell centred on it. It stands in for sign-off's ``top_layer``
+       item, which counts the ports too: the ports of this wire-bonded chip are its bond
+       pads on TopMetal2. The ports on bond pads are listed, not failed.
+     - Final DEF (``OWN_DEF``)
 
 The clock trace of ``scan-shift`` follows each scan flop's and lockup latch's clock pin
 through buffers, inverters, clock gates and the test clock muxes to the ``clk`` pad, so it
@@ -118,6 +125,12 @@ Each check was run once on a damaged copy, and failed.
      - ``tests/faults/cap_clk_wrong_phase.tcl``: the ``cap_clk`` pad driven from the
        output registers' own clock, on the database with its clock tree
      - Data 1.27 ns after ``cap_clk`` rises, hold -0.097 ns at the slow corner; FAIL
+   * - ``signal-layers``
+     - ``tests/faults/signal_wire_topmetal1.py``: the first Metal5 wire of the signal
+       nets moved to TopMetal1 in a copy of the routed trial's DEF (run 014); a second copy
+       also had the ``can_rx[0]`` port moved 1 um off its bond pad
+     - ``access_addr[1]`` wire on TopMetal1, and the port on no bond pad; FAIL. The
+       undamaged DEF passes with 50 ports on bond pads
    * - ``layout-figures``
      - A database cut short
      - Not read; FAIL

@@ -5,8 +5,9 @@ SHELL := /bin/bash
 # inputs from the whole sign-off run and the final layout
 OWN_SIGNOFF_OUT ?= build/signoff/full
 OWN_GDS ?= build/gomti_tcu/6_final.gds
+OWN_DEF ?= build/gomti_tcu/6_final.def
 OWN_DIR = build/own_checks
-OWN_CHECK_TARGETS = scan-shift four-state-rtl four-state-netlist clock-slew tm2-spacing capture-phase layout-figures ir-maps
+OWN_CHECK_TARGETS = scan-shift four-state-rtl four-state-netlist clock-slew tm2-spacing capture-phase layout-figures ir-maps signal-layers
 
 .PHONY: own-checks $(OWN_CHECK_TARGETS)
 
@@ -59,3 +60,8 @@ ir-maps:
 	@mkdir -p $(OWN_DIR)
 	python3 -c "import matplotlib" 2>/dev/null || python3 -m pip install -q matplotlib
 	set -o pipefail; bash scripts/ir_maps.sh $(OWN_SIGNOFF_OUT) $(OWN_IR_LABEL) 2>&1 | tee $(OWN_DIR)/ir_maps.log
+
+# signal and clock wiring on Metal1 to Metal5; ports above it only on bond pads
+signal-layers:
+	@mkdir -p $(OWN_DIR)
+	set -o pipefail; python3 scripts/signal_layers.py $(OWN_DEF) $(OWN_DIR)/signal_layers.tsv 2>&1 | tee $(OWN_DIR)/signal_layers.log
