@@ -163,17 +163,25 @@ workload = "test=workload"
 from_ns = "drain_start_ns"
 to_ns = "drain_end_ns"
 
-# Feed each rail where the grid's TopMetal2 straps join the pad ring at the west and east core
-# supply pads, so that the drop is judged from the pads. The north pads reach the core only
-# through the pad ring's own rails, which the layout does not model.
+# Feed each rail at its core supply pads: each pad joins its ring by straps of its own (the
+# power grid stage logs each strap), and each point lies on one of those straps at the pad's end.
+# West and east pads join on TopMetal2; the north VSS pads pass under the VDD ring on TopMetal1.
 [power.sources]
 VDD = [
-  ["TopMetal2", 300.0, 722.495], ["TopMetal2", 300.0, 1242.495],
-  ["TopMetal2", 2480.0, 722.495], ["TopMetal2", 2480.0, 1242.495],
+  ["TopMetal2", 289.0, 651.995], ["TopMetal2", 289.0, 685.985],
+  ["TopMetal2", 289.0, 1172.5], ["TopMetal2", 289.0, 1207.5],
+  ["TopMetal2", 2491.0, 651.995], ["TopMetal2", 2491.0, 685.985],
+  ["TopMetal2", 2491.0, 1172.5], ["TopMetal2", 2491.0, 1207.5],
+  ["TopMetal2", 410.5, 2491.0], ["TopMetal2", 445.5, 2491.0],
+  ["TopMetal2", 2186.5, 2491.0], ["TopMetal2", 2221.5, 2491.0],
 ]
 VSS = [
-  ["TopMetal2", 310.0, 806.655], ["TopMetal2", 310.0, 1326.655],
-  ["TopMetal2", 2470.0, 806.655], ["TopMetal2", 2470.0, 1326.655],
+  ["TopMetal2", 309.0, 779.995], ["TopMetal2", 310.0, 806.655],
+  ["TopMetal2", 309.0, 1300.135], ["TopMetal2", 309.0, 1346.66], ["TopMetal2", 310.0, 1326.655],
+  ["TopMetal2", 2471.0, 779.995], ["TopMetal2", 2470.0, 806.655],
+  ["TopMetal2", 2471.0, 1300.135], ["TopMetal2", 2471.0, 1346.66], ["TopMetal2", 2470.0, 1326.655],
+  ["TopMetal1", 544.0, 2471.0], ["TopMetal1", 570.0, 2471.0], ["TopMetal1", 600.0, 2471.0],
+  ["TopMetal1", 2340.0, 2471.0], ["TopMetal1", 2370.0, 2471.0],
 ]
 
 # own checks, each on a planted fault
@@ -193,3 +201,9 @@ name = "tm2_close_strap"
 build = "openroad -no_init -exit tests/faults/tm2_close_strap.tcl"
 command = "bash scripts/tm2_spacing.sh build/gomti_tcu/6_final.odb"
 says = "places break TM2.bR"
+
+[[fault]]
+name = "signal_wire_topmetal1"
+build = "python3 tests/faults/signal_wire_topmetal1.py build/gomti_tcu/6_final.def"
+command = "python3 scripts/signal_layers.py build/gomti_tcu/6_final.def"
+says = "SIGNAL LAYERS FAIL"
