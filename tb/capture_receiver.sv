@@ -18,8 +18,12 @@ module capture_receiver (
   int record_count;
 
   // port history
-  realtime last_rise;
-  bit rise_seen;
+  // The phase is judged only from the first rising edge of cap_clk after the first reset has
+  // ended. Before that the state is random, and its settling at time 0 is not a port edge.
+  realtime last_rise = 0.0;
+  bit rise_seen = 1'b0;
+  bit reset_held = 1'b0;
+  bit reset_ended = 1'b0;
   realtime idle_times[$];
   capture_record history[$];
   longint word_count;
@@ -27,8 +31,10 @@ module capture_receiver (
 
   // assemble words and records at each rising edge
   always @(posedge cap_clk) begin
-    last_rise = $realtime;
-    rise_seen = 1'b1;
+    if (reset_ended && rst_n === 1'b1 && cap_clk === 1'b1) begin
+      last_rise = $realtime;
+      rise_seen = 1'b1;
+    end
     if (rst_n !== 1'b1) begin
       part = 0;
       record = null;
@@ -91,7 +97,7 @@ module capture_receiver (
   // The outputs change half a clk period after cap_clk rises, within 1% of the period.
   always @(cap_data or cap_valid or cap_last) begin
     realtime delay;
-    if (rst_n === 1'b1 && rise_seen) begin
+    if (rst_n === 1'b1 && reset_ended && rise_seen) begin
       delay = $realtime - last_rise;
       phase_checks++;
       if (delay < clk_period * 0.49 || delay > clk_period * 0.51) begin
@@ -104,6 +110,16 @@ module capture_receiver (
   // forget the phase on reset
   always @(negedge rst_n) begin
     rise_seen = 1'b0;
+    if (rst_n === 1'b0) begin
+      reset_held = 1'b1;
+    end
+  end
+
+  // start judging once the first reset has been driven low and released
+  always @(posedge rst_n) begin
+    if (reset_held && rst_n === 1'b1) begin
+      reset_ended = 1'b1;
+    end
   end
 
   // drop a record cut short by a capture reset
