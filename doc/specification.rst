@@ -378,6 +378,18 @@ of at least 2.4 mm, so the die is set by the core.
 Macros keep the N or FS orientation. Over the macros only Metal5 is free for signals, so
 vertical signal routes use the centre channel and the gaps.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the commit that declares the freeze in this section and in the
+README; its RTL is that of commit 02f39e6. From then on the outline is fixed: the die is
+2,780 um square (7,728,400 um2), the core 2,056.32 um square with its corner at (360.00,
+362.88) um, as the 52% starting utilization gave the frozen RTL (0.854 mm2 of
+synthesized cells and 1.295 mm2 of macros, 50.8% at the floorplan, run 016). The flow
+holds the core side at ``FROZEN_CORE_SIDE_UM`` and reports the side that the netlist alone
+would give. A later RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit.
+
 Power grid
 ----------
 

@@ -54,6 +54,9 @@ export DONT_BUFFER_PORTS = 1
 
 # floorplan
 export CORE_UTILIZATION = 0.52
+# RTL freeze: the core and die outline that the 52% starting utilization gave the frozen RTL
+# (core 2,056.32 um square, die 2,780 um square) are fixed from the freeze on.
+export FROZEN_CORE_SIDE_UM = 2056.32
 # Tie cells sit beside their loads.
 export TIE_SEPARATION_UM = 0
 export SEAL_AND_BONDPAD_UM = 140

@@ -102,6 +102,19 @@ set macro_side [expr {max($macro_width, $macro_height)}]
 set step 30.24
 set core_side [expr {$step * ceil(max($utilization_side, $macro_side) / $step)}]
 
+# From the RTL freeze on, the core side is fixed at the one that the 52% starting utilization
+# gave the frozen RTL; the utilization above only reports how the netlist fills it.
+if {[info exists ::env(FROZEN_CORE_SIDE_UM)] && $::env(FROZEN_CORE_SIDE_UM) ne ""} {
+  if {abs($core_side - $::env(FROZEN_CORE_SIDE_UM)) > 0.001} {
+    puts [format "the netlist alone would give a core of %.2f um; the frozen core of %s um holds" \
+      $core_side $::env(FROZEN_CORE_SIDE_UM)]
+  }
+  set core_side $::env(FROZEN_CORE_SIDE_UM)
+  if {$core_side < $macro_side} {
+    error "the macro plan needs $macro_side um, more than the frozen core of $core_side um"
+  }
+}
+
 # die from the pad ring, with the core's corner on the row and site grid
 set ring_margin [expr {$::env(SEAL_AND_BONDPAD_UM) + $::env(IO_CELL_UM) + $::env(CORE_RING_SPACE_UM)}]
 set core_x0 [expr {0.48 * ceil($ring_margin / 0.48)}]

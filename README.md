@@ -13,8 +13,12 @@ capture port at 57.5 MHz. The host configures it over SPI. The core runs at 115 
 first pass through the clock tree, routing, the ECO stage and the GDS (with seal ring and
 fill) has been made, and the router still leaves 646 markers. The first whole sign-off run
 on it (run 015) passed the function, equivalence, placement, grid and power checks and
-gave figures for the rest; each miss stands in `signoff/pending` with its figure. The RTL
-is not frozen yet.
+gave figures for the rest; each miss stands in `signoff/pending` with its figure.
+
+**RTL freeze.** The RTL is frozen from the commit that declares it here and in the
+specification (Floorplan, RTL freeze); its RTL is that of commit 02f39e6. The outline is
+fixed from then on: die 2,780 um square (7,728,400 um2), core 2,056.32 um square. A later
+RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
