@@ -26,13 +26,43 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $macro_clocks] SRAM clock pins detached"
 
+# move the lockup latches to their launching flops
+# Scan stitching puts each lockup latch at the flop that it feeds, but the latch is clocked by
+# the launching flop's branch. A latch of the RMII or SPI branch left among the capture flops at
+# the south edge drags that branch's tree root into the middle of the core, a millimetre from
+# its pad and its registers.
+set moved 0
+foreach latch [$block getInsts] {
+  if {![string match lockup_latch_* [$latch getName]] || [[$latch getMaster] getName] ne "sg13g2_dllrq_1"} {
+    continue
+  }
+  set launch [[[$latch findITerm D] getNet] getFirstOutput]
+  if {$launch eq "NULL"} {
+    continue
+  }
+  set box [[$launch getInst] getBBox]
+  foreach inst [list $latch [$block findInst [$latch getName]_tie]] {
+    if {$inst eq "NULL"} {
+      continue
+    }
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+  }
+  incr moved
+}
+detailed_placement
+puts "$moved lockup latches moved to their launching flops"
+
 # build the trees
 # Liberty's fan-out limit of 8 binds the tree too, so leaves take 8 sinks at most and the root
-# is buffered at a fixed distance.
+# is buffered at a fixed distance. Clock gates and test muxes form the builder's macro tree,
+# whose clusters otherwise spanned up to a millimetre; they are held to the same diameter.
 repair_clock_inverters
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -macro_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -apply_ndr none
 
 # The tree builder clones test muxes for far sinks, and has left a clone of the RMII test mux
@@ -69,6 +99,148 @@ proc tree_root {net} {
 proc sink_count {net} {
   return [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
 }
+
+# Split the clock nets that the tree builder leaves too loaded, too wide or unbalanced. It
+# clusters sinks only on trees of more than 200 of them, so behind a clock gate it hangs up to
+# 8 registers straight on an H-tree branch: after routing such a leaf spanned up to 500 um and
+# carried 0.34 pF, 387 ps at the clock pins at the typical corner (run 015). Where branch
+# levels fall to zero length one buffer drives 16, and a register left out of every cluster
+# hangs on a branch one stage above its neighbours. Each such net's loads are grouped by
+# halving the wider side of their box until a group holds at most 8 loads within the cluster
+# diameter, and each group gets a buffer at its centre:
+# - a net over the fan-out limit: all its loads, so they gain the same stage;
+# - a branch that drives buffers and registers: its registers, which then sit as deep as
+#   their neighbours behind leaf buffers;
+# - a leaf wider than four cluster diameters (driver and loads) on a tree of fewer than 200
+#   registers: every leaf of that tree, so that the tree stays balanced.
+set split_diameter [expr {$::env(CTS_CLUSTER_DIAMETER) * 1000}]
+set split_span [expr {4 * $split_diameter}]
+proc load_xy {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc box_of {points} {
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+proc load_groups {points diameter} {
+  lassign [box_of $points] x0 y0 x1 y1
+  if {[llength $points] <= 8 && $x1 - $x0 + $y1 - $y0 <= $diameter} {
+    return [list $points]
+  }
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 $half-1] $diameter] \
+    [load_groups [lrange $sorted $half end] $diameter]]
+}
+
+# Sort a load of a clock net: a register or macro clock pin, a tree cell (buffer or clock gate),
+# a dummy load of the tree builder, or anything else, which keeps the net as it is.
+proc clock_load {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set pin [[$iterm getMTerm] getName]
+  if {[$master isBlock] || ($pin in {CLK GATE_N} && [$inst findITerm Q] ne "NULL")} {
+    return register
+  }
+  if {[string match clkload* [$inst getName]]} {
+    return dummy
+  }
+  if {($pin eq "A" && [string match sg13g2_buf_* [$master getName]]) \
+      || ($pin eq "CLK" && [string match sg13g2_slgcp_* [$master getName]])} {
+    return tree
+  }
+  return other
+}
+
+# The clock nets driven by a buffer or a clock gate, with their loads sorted.
+proc clock_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    set pin [sta::find_pin [$driver getName /]]
+    if {(![string match sg13g2_buf_* $master] && ![string match sg13g2_slgcp_* $master]) \
+        || $pin eq "NULL" || ![sta::is_clock $pin]} {
+      continue
+    }
+    set loads [dict create register {} tree {} dummy {} other {}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict lappend loads [clock_load $iterm] [list $iterm {*}[load_xy $iterm]]
+      }
+    }
+    if {![llength [dict get $loads other]]} {
+      lappend found $net $driver $loads
+    }
+  }
+  return $found
+}
+
+# registers under each tree root
+set root_sinks {}
+foreach {net driver loads} [clock_nets] {
+  dict incr root_sinks [[tree_root $net] getName] [llength [dict get $loads register]]
+}
+
+# choose the nets and the loads to split, once for the fan-out and the branches, and once more
+# for the buffers that the first round hangs on a net
+set split_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  set chosen {}
+  set counts [dict create fan-out 0 branch 0 tree 0]
+  set wide_roots {}
+  set nets [clock_nets]
+  foreach {net driver loads} $nets {
+    set registers [dict get $loads register]
+    set trees [dict get $loads tree]
+    if {[llength $registers] + [llength $trees] + [llength [dict get $loads dummy]] > 8} {
+      dict set chosen [$net getName] [concat $registers $trees [dict get $loads dummy]]
+      dict incr counts fan-out
+    } elseif {[llength $registers] && [llength $trees]} {
+      dict set chosen [$net getName] $registers
+      dict incr counts branch
+    } elseif {[llength $registers] && $round == 0} {
+      lassign [box_of [concat $registers [list [list $driver {*}[load_xy $driver]]]]] x0 y0 x1 y1
+      set root [[tree_root $net] getName]
+      if {$x1 - $x0 + $y1 - $y0 > $split_span && [dict get $root_sinks $root] < 200} {
+        dict set wide_roots $root 1
+      }
+    }
+  }
+  if {$round == 0} {
+    foreach {net driver loads} $nets {
+      set registers [dict get $loads register]
+      if {[llength $registers] && ![llength [dict get $loads tree]] \
+          && [dict exists $wide_roots [[tree_root $net] getName]]} {
+        dict set chosen [$net getName] $registers
+        dict incr counts tree
+      }
+    }
+  }
+  if {![dict size $chosen]} {
+    break
+  }
+  dict for {name points} $chosen {
+    foreach group [load_groups $points $split_diameter] {
+      lassign [box_of $group] x0 y0 x1 y1
+      set pins [lmap point $group { sta::find_pin [[lindex $point 0] getName /] }]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clkbuf_split \
+        -net_name clknet_split -location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]]
+      incr split_buffers
+    }
+  }
+  puts "split round $round: [dict get $counts fan-out] nets over the fan-out limit,\
+    [dict get $counts branch] branches with registers, [dict get $counts tree] leaves of\
+    [dict size $wide_roots] trees with a wide leaf"
+}
+puts "$split_buffers buffers split the clock nets"
 
 # leaves of each root: nets driven by a tree buffer whose loads are all register clock pins
 set leaves {}
@@ -124,6 +296,60 @@ detailed_placement
 set ::clock_tree_built 1
 read_checked_sdc $::env(SDC_FILE)
 check_constraints cts
+estimate_parasitics -placement
+
+# give the RMII and SPI test muxes an early tap of clk
+# In test mode clk reaches these branches through the muxes' test inputs, which the tree
+# builder hangs on late leaves, so in shift their registers came 1.85 ns after the mean arrival
+# of clk (run 015) and the tester's reset broke removal there. Each mux takes instead the
+# ungated net of the clk tree, within 400 um and under the fan-out limit, whose arrival (with
+# 0.15 ps a micron of wire) best matches the mean arrival of clk less the branch's own latency
+# from the mux, at the slow corner.
+proc worst_arrival {iterm} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin [$iterm getName /]] vertices] 0] rise max]
+  return [expr {[$path arrival] * 1e9}]
+}
+set clk_mean [mean_clock_arrival clk slow]
+set clk_pad [pad_of clk]
+set taps {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] || [sink_count $net] >= 8} {
+    continue
+  }
+  set root_driver [[tree_root $net] getFirstOutput]
+  if {$root_driver eq "NULL" || [$root_driver getInst] ne $clk_pad} {
+    continue
+  }
+  lappend taps $net [worst_arrival $driver] {*}[load_xy $driver]
+}
+foreach {mux clock} {u_mux_rmii rmii_ref_clk u_mux_spi spi_sclk} {
+  foreach inst [$block getInsts] {
+    if {![string match *${mux}/u_mux [$inst getName]]} {
+      continue
+    }
+    set test_input [$inst findITerm A1]
+    set target [expr {$clk_mean - ([mean_clock_arrival $clock slow] - [worst_arrival [$inst findITerm A0]])}]
+    lassign [load_xy $test_input] x y
+    set best ""
+    set best_error 1e9
+    foreach {net arrival tap_x tap_y} $taps {
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      set error [expr {abs($arrival + $distance * 0.15e-6 - $target)}]
+      if {$distance <= 400000 && $error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      puts "[$inst getName]: no tap of clk within 400 um"
+      continue
+    }
+    $test_input disconnect
+    $test_input connect $best
+    puts [format "%s/A1 on %s, %.2f ns from its target of %.2f ns" [$inst getName] [$best getName] $best_error $target]
+  }
+}
 estimate_parasitics -placement
 report_clock_skew
 puts "after the tree"

@@ -8,6 +8,12 @@ read_checked_sdc $::env(SHIFT_SDC_FILE)
 check_constraints shift
 source $::env(KIT_DIR)/setRC.tcl
 
+# Propagate clk before the parasitics are estimated. The shift constraints ask for no mean
+# arrival, so clk stays ideal otherwise, and the estimate then leaves its nets without wires:
+# hold was repaired here against an ideal clock, and sign-off of the routed trial found shift
+# hold at -0.21 ns on 333 endpoints (run 015).
+set_propagated_clock [all_clocks]
+
 # shift timing on the built tree
 estimate_parasitics -placement
 puts "shift mode before repair"
