@@ -78,11 +78,12 @@ set_output_delay -clock cap_clk -min -2.0 $capture_outputs
 # asynchronous inputs
 # Bus, trigger, stop and time inputs pass through two-flop synchronizers, and rst_n through the
 # reset synchronizers or straight to the SPI flops while spi_sclk is stopped. Only the wire to
-# the first stage is bounded, to one core cycle, and hold is not checked. The input delay of 0
-# only gives the ports a clock for that bound.
-set core_reference [at_mean_arrival clk]
+# the first stage is bounded, to one core cycle from the pin, and hold is not checked. The input
+# delay of 0 at the clock's pin only gives the ports a clock for that bound; counted from the
+# registers' mean clock arrival instead, it took that latency (3.42 ns at slow, run 016) out of
+# the bound.
 set async_inputs [get_ports {can_rx[*] fr_rxd_a fr_rxd_b trig_in stop_in sync_in rst_n}]
-set_input_delay {*}$core_reference 0.0 $async_inputs
+set_input_delay -clock clk 0.0 $async_inputs
 set_max_delay 8.695 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 # The reset also releases spi_miso through the pad's enable. Bound that pin to pin path to
@@ -94,6 +95,7 @@ set_max_delay 30.0 -from [get_ports rst_n] \
 # asynchronous output
 # trig_out is a level for the logger, with no clock at the board; bound its register to pin
 # delay to one core cycle, without hold. The output delay of 0 only gives the port a clock.
+set core_reference [at_mean_arrival clk]
 set_output_delay {*}$core_reference 0.0 [get_ports trig_out]
 set_max_delay 8.695 -ignore_clock_latency -to [get_ports trig_out]
 set_false_path -hold -to [get_ports trig_out]
