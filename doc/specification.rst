@@ -481,7 +481,8 @@ clock is declared false or multicycle for setup.
        ``trig_out``
      - func
      - The CAN, FlexRay, trigger, stop, sync and reset inputs pass through two-flop
-       synchronizers, and ``trig_out`` goes to another part's synchronizer.
+       synchronizers, and ``trig_out`` goes to another part's synchronizer. The inputs'
+       bound counts from the pin (an input delay of 0 at the ``clk`` pin).
    * - Maximum delay of one core cycle, no hold, between ``clk`` and ``rmii_ref_clk``
      - func
      - Gray pointers through synchronizers, and FIFO words read only once the synchronized
@@ -490,9 +491,11 @@ clock is declared false or multicycle for setup.
      - func
      - Toggle handshake; the held words are stable for at least two synchronizer cycles
        before the toggle is seen.
-   * - Maximum delay of 30 ns from ``rst_n`` to ``spi_miso``
+   * - Maximum delay of 30 ns from ``rst_n`` to ``spi_miso`` and to its bond pad's pin
      - func
-     - The reset releases the pad's enable directly.
+     - The reset releases the pad's enable directly: 10 ns from pin to pin beside the
+       port's 20 ns output delay. The bond pad over the pad cell is the same node as the
+       port.
    * - Maximum delay of one core cycle, no hold, to the scan data pins
      - func
      - With ``scan_en`` at 0 a scan flop's next state does not depend on its scan data
