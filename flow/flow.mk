@@ -110,11 +110,13 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/scripts/gds.py
 # modes at all three corners, then the project's own checks, each a make target in OWN_CHECKS.
 # The own checks run after a failed sign-off too, and the rule fails if either does.
 SIGNOFF_THREADS ?= 8
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS ?=
 OWN_CHECKS ?= own-checks
 .PHONY: signoff-flow
 signoff-flow: $(BUILD_DIR)/6_final.gds
 	status=0; \
-	signoff run signoff/gomti_tcu.toml -j $(SIGNOFF_THREADS) --out build/signoff/full || status=1; \
+	signoff run signoff/gomti_tcu.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
 
