@@ -1,95 +1,458 @@
 # Gomti-TCU ECO on the routed database
 
-set ::stage_corners {slow fast}
-source $::env(FLOW_DIR)/scripts/load.tcl
-read_db $build/6_route.odb
-set ::clock_tree_built 1
-read_checked_sdc $::env(SDC_FILE)
-source $::env(KIT_DIR)/setRC.tcl
-set block [ord::get_db_block]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
-set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_UPPER)
-set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_UPPER)
-
-# Record each cell's master and place, so that the nets of every cell that repair adds, sizes
-# or moves lose their wires below.
-proc cell_states {block} {
-  set states {}
-  foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    dict set states [$inst getName] [list [[$inst getMaster] getName] $x $y]
-  }
-  return $states
+# The ECO runs in steps, each an OpenROAD session of its own. Each mode needs a session, since
+# the shift constraints cannot be read over the functional ones. Extraction writes nothing back,
+# since extract_parasitics drops the router's patches from the database. Repair works on a copy
+# without wires, because on a routed database the resizer legalizes the whole placement after
+# every hold buffer (about 25 s each); the routing step then makes its changes on the routed
+# database.
+set eco_script [file normalize [info script]]
+proc run_step {step} {
+  set ::env(ECO_STEP) $step
+  puts "ECO step $step"
+  set start [clock seconds]
+  exec openroad -no_init -exit -threads $::env(NUM_CORES) $::eco_script >@ stdout 2>@ stderr
+  puts "ECO step $step took [expr {[clock seconds] - $start}] s"
 }
-remove_fillers
-set before [cell_states $block]
 
-# timing on the routes as the global router sees them
-global_route -start_incremental
-estimate_parasitics -global_routing
-puts "routed database"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# Cut resistances in ohms, as sign-off's extraction sets them; the technology LEF has none.
+proc extract_to {odb spef} {
+  source $::env(FLOW_DIR)/scripts/load.tcl
+  read_db $odb
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(KIT_DIR)/IHP_rcx_patterns.rules
+  write_spef $spef
+}
+
+# Read a mode's constraints on the built tree. The shift constraints ask for no clock arrival,
+# which is what propagates the clocks in the functional ones, so propagate them here.
+proc read_mode {sdc} {
+  set ::clock_tree_built 1
+  read_checked_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Annotate the extracted wires at each corner. Placement estimates come first, so that the nets
+# that repair changes are estimated again while every other net keeps its extracted wire.
+proc read_extracted {spef} {
+  source $::env(KIT_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  foreach corner $::stage_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_figures {label} {
+  puts $label
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -format end > /dev/null
+  puts "slew violations [sta::max_slew_violation_count], capacitance violations\
+    [sta::max_capacitance_violation_count], fan-out violations [sta::max_fanout_violation_count]"
+}
 
 # Hold the capture port's pad paths, which one session with both corners misjudges.
-set held {}
-foreach port [$block getBTerms] {
-  if {![string match cap_* [$port getName]]} {
-    continue
+proc hold_capture_pads {} {
+  set held {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {![string match cap_* [$port getName]]} {
+      continue
+    }
+    set net [[[pad_of [$port getName]] findITerm c2p] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    $net setDoNotTouch 1
+    $driver setDoNotTouch 1
+    lappend held $net $driver
   }
-  set net [[[pad_of [$port getName]] findITerm c2p] getNet]
-  set driver [[$net getFirstOutput] getInst]
-  $net setDoNotTouch 1
-  $driver setDoNotTouch 1
-  lappend held $net $driver
+  return $held
 }
 
-# repair slew, capacitance and fan-out, then setup and hold
-repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
-foreach object $held {
-  $object setDoNotTouch 0
-}
-detailed_placement
-
-# Take the wires off every net of a changed cell; the incremental router gives them new guides.
-set touched {}
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] $x $y]} {
-    continue
+proc release {held} {
+  foreach object $held {
+    $object setDoNotTouch 0
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
+}
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc read_cells {file_name} {
+  set file [open $file_name]
+  set cells {}
+  foreach line [split [string trim [read $file]] \n] {
+    dict set cells [lindex $line 0] [lrange $line 1 end]
+  }
+  close $file
+  return $cells
+}
+
+# Legalize with every unchanged cell locked, so that only new and resized cells move and the
+# neighbours keep their wires.
+proc legalize_changed {cells} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [lrange [dict get $cells $name] 0 3] eq [cell_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Drop every wire of a repair copy; the extracted parasitics stay with the timer.
+proc drop_wires {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
 }
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+# Write each cell's master, place and the net on each pin.
+proc write_cells {file_name} {
+  set file [open $file_name w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    puts $file [list [$inst getName] {*}[cell_state $inst] $pins]
+  }
+  close $file
+}
+
+# The detailed router refuses guides that the global router marked congested (DRT-0352), which
+# the incremental router and antenna repair leave on some nets. Take the mark off, and leave the
+# overflow to the detailed router.
+proc clear_congested_guides {} {
+  set congested 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} {
+        continue
+      }
+      set layer [$guide getLayer]
+      set via_layer [$guide getViaLayer]
+      set box [$guide getBox]
+      set jumper [$guide isJumper]
+      set to_term [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $to_term
+      incr congested
+    }
+  }
+  puts "$congested congested guides"
+}
+
+set build $::env(BUILD_DIR)
+set spef_route $build/6_eco_route.spef
+set routed_cells $build/6_eco_routed_cells.txt
+set repaired_cells $build/6_eco_repaired_cells.txt
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "all"}]
+
+switch $step {
+  all {
+    run_step extract_route
+    run_step shift
+    run_step func
+    run_step route
+    run_step extract_final
+    foreach mode {func shift} {
+      foreach corner {slow fast} {
+        set ::env(ECO_REPORT) "$mode $corner"
+        run_step report
+      }
+    }
+  }
+
+  extract_route {
+    extract_to $build/6_route.odb $spef_route
+  }
+
+  shift {
+    # routed cells, on a copy without wires
+    set ::stage_corners {slow fast}
+    source $::env(FLOW_DIR)/scripts/load.tcl
+    read_db $build/6_route.odb
+    remove_fillers
+    write_cells $routed_cells
+    set cells [read_cells $routed_cells]
+    drop_wires
+
+    # shift timing on the extracted wires
+    read_mode $::env(SHIFT_SDC_FILE)
+    read_extracted $spef_route
+    report_figures "shift mode, routed and extracted"
+
+    # Repair hold in shift, where each scan stitch is a short path between skewed branches and
+    # the tester's hold at the scan inputs counts from the clock's edge at its pin.
+    set held [hold_capture_pads]
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
+    release $held
+    legalize_changed $cells
+    report_figures "shift mode after repair"
+    write_db $build/6_eco_shift.odb
+  }
+
+  func {
+    set ::stage_corners {slow fast}
+    source $::env(FLOW_DIR)/scripts/load.tcl
+    read_db $build/6_eco_shift.odb
+    set cells [read_cells $routed_cells]
+
+    # functional timing on the extracted wires
+    read_mode $::env(SDC_FILE)
+    read_extracted $spef_route
+    report_figures "func mode, routed and extracted"
+
+    # repair slew, capacitance and fan-out, then setup at the slow corner and hold at the fast
+    set held [hold_capture_pads]
+    repair_design
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
+    release $held
+    legalize_changed $cells
+    report_figures "func mode after repair"
+    write_cells $repaired_cells
+  }
+
+  route {
+    source $::env(FLOW_DIR)/scripts/load.tcl
+    read_db $build/6_route.odb
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    remove_fillers
+    set cells [read_cells $repaired_cells]
+
+    # routing layers as in the routing stage
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+    set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+    set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_UPPER)
+    set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_UPPER)
+
+    # Make the repairs on the routed database while the incremental router listens, and note
+    # every net that they touch.
+    global_route -start_incremental
+    set touched {}
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $cells [$inst getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          dict set touched [$net getName] 1
+          $iterm disconnect
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    set added 0
+    set changed 0
+    dict for {name state} $cells {
+      lassign $state master_name x y orient pins
+      set master [$db findMaster $master_name]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [odb::dbInst_create $block $master $name]
+        incr added
+      } elseif {[lrange [cell_state $inst] 0 3] ne [list $master_name $x $y $orient]} {
+        if {[[$inst getMaster] getName] ne $master_name} {
+          $inst swapMaster $master
+        }
+        incr changed
+      } else {
+        set master ""
+      }
+      if {$master ne ""} {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set mterm [[$iterm getMTerm] getName]
+        set wanted [expr {[dict exists $pins $mterm] ? [dict get $pins $mterm] : ""}]
+        set current [expr {$net eq "NULL" ? "" : [$net getName]}]
+        if {$wanted eq $current && $master eq ""} {
+          continue
+        }
+        if {$current ne ""} {
+          dict set touched $current 1
+        }
+        if {$wanted ne $current} {
+          if {$current ne ""} {
+            $iterm disconnect
+          }
+          if {$wanted ne ""} {
+            set target [$block findNet $wanted]
+            if {$target eq "NULL"} {
+              set target [odb::dbNet_create $block $wanted]
+            }
+            $iterm connect $target
+          }
+        }
+        if {$wanted ne ""} {
+          dict set touched $wanted 1
+        }
+      }
+    }
+    puts "ECO cells: $added added, $changed resized or moved, $removed removed"
+
+    # Stop where the routed database now differs from the repaired one.
+    set differences 0
+    foreach inst [$block getInsts] {
+      set pins {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend pins [[$iterm getMTerm] getName] [$net getName]
+        }
+      }
+      set name [$inst getName]
+      if {![dict exists $cells $name] || [dict get $cells $name] ne [list {*}[cell_state $inst] $pins]} {
+        puts "differs from the repair: $name"
+        incr differences
+      }
+    }
+    if {$differences} {
+      error "$differences cells differ from the repaired database"
+    }
+
+    # Drop the nets left without pins, and the wires of every touched net, which the
+    # incremental router routes again.
+    set rerouted {}
+    foreach name [dict keys $touched] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend rerouted $net
+    }
+    puts "[llength $rerouted] nets rerouted"
+    global_route -end_incremental -allow_congestion
+
+    # Stop on a rerouted net that the router left without a guide.
+    set unguided 0
+    foreach net $rerouted {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+        puts "no guide: [$net getName]"
+        incr unguided
+      }
+    }
+    if {$unguided} {
+      error "$unguided rerouted nets have no global route"
+    }
+    check_placement -verbose
+
+    # Give every cell on a rerouted net fresh pin access, as a new cell gets, rather than the
+    # access that the routing stage chose for its old nets.
+    set refreshed {}
+    foreach net $rerouted {
+      foreach iterm [$net getITerms] {
+        dict set refreshed [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+    foreach inst [dict values $refreshed] {
+      foreach iterm [$inst getITerms] {
+        $iterm clearPrefAccessPoints
+      }
+      $inst setPinAccessIdx -1
+    }
+    puts "[dict size $refreshed] cells get fresh pin access"
+
+    # detailed route of the changed nets
+    set drc_report $build/reports/6_final_drc.rpt
+    clear_congested_guides
+    detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
+
+    # Repair antennas on the detailed routes, those of the routing stage and of the rerouted
+    # nets. With diodes placed ahead of the first detailed route, that route stopped on five pins
+    # without access (DRT-1231). Each round reruns the detailed router, so three rounds at most,
+    # and a round whose route fails takes its diodes out again.
+    set round 0
+    while {[set antennas [check_antennas]] && $round < 3} {
+      puts "antenna round [incr round]: $antennas nets"
+      set diodes {}
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+          dict set diodes [$inst getName] 1
+        }
+      }
+      repair_antennas sg13g2_antennanp -iterations 1
+      clear_congested_guides
+      if {[catch {detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1} message]} {
+        puts "antenna round $round failed: $message"
+        foreach inst [$block getInsts] {
+          if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && ![dict exists $diodes [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+              if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
+              }
+            }
+            odb::dbInst_destroy $inst
+          }
+        }
+        set antennas [check_antennas]
+        break
+      }
+    }
+    puts "antenna nets after the ECO: $antennas"
+
+    # fill and supplies
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_supplies eco
+    check_placement -verbose
+
+    write_db $build/6_final.odb
+    write_def $build/6_final.def
+    write_verilog $build/6_final.v
+  }
+
+  extract_final {
+    extract_to $build/6_final.odb $build/6_final.spef
+  }
+
+  report {
+    # one mode and one corner a session, as sign-off times them
+    lassign $::env(ECO_REPORT) mode corner
+    set ::stage_corners [list $corner]
+    source $::env(FLOW_DIR)/scripts/load.tcl
+    read_db $build/6_final.odb
+    read_mode $::env(FLOW_DIR)/sdc/gomti_tcu_$mode.sdc
+    read_spef -corner $corner $build/6_final.spef
+    report_figures "final database, $mode mode, $corner corner, extracted"
   }
 }
-puts "[dict size $touched] nets rerouted"
-global_route -end_incremental -allow_congestion
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_supplies eco
-check_placement -verbose
-
-# detailed route of the changed nets
-detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $build/reports/6_final_drc.rpt -verbose 1
-
-# Write the final views before extraction, which drops the router's patches.
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
