@@ -109,8 +109,9 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # minutes (run 013). Later passes work only round the markers left, so the router runs on until
 # it is clean or reaches this cap.
 export DETAILED_ROUTE_ITERATIONS = 30
-# The ECO routes its changed nets and takes a few more passes at what the routing stage left.
-export ECO_ROUTE_ITERATIONS = 3
+# The ECO routes its changed nets and antenna diodes until clean; on a copy of run 013's routed
+# database each of its three routes stopped by itself at no marker, after 9, 7 and 4 passes.
+export ECO_ROUTE_ITERATIONS = 20
 
 # scan chains
 # A chain stitched in placement order steps about a flop pitch; a chain cut across the core
