@@ -30,12 +30,14 @@ module capture_receiver (
   longint phase_checks;
 
   // assemble words and records at each rising edge
+  // Words count only from the end of the first reset. The start state is random, and its
+  // settling at time 0 can raise cap_clk with cap_valid high before rst_n is first driven low.
   always @(posedge cap_clk) begin
     if (reset_ended && rst_n === 1'b1 && cap_clk === 1'b1) begin
       last_rise = $realtime;
       rise_seen = 1'b1;
     end
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 || !reset_ended) begin
       part = 0;
       record = null;
     end else if (cap_valid === 1'b1) begin
@@ -107,9 +109,12 @@ module capture_receiver (
     end
   end
 
-  // forget the phase on reset
+  // forget the phase and any part of a record on reset
+  // The chip holds cap_clk low while rst_n is low, so no port edge clears the assembly
+  // inside the reset.
   always @(negedge rst_n) begin
     rise_seen = 1'b0;
+    discard_partial();
     if (rst_n === 1'b0) begin
       reset_held = 1'b1;
     end
