@@ -96,7 +96,9 @@ synchronizer in each clock domain of the core. Hold it low for at least
 100 ns, so that the 50 MHz reference clock has four edges inside it. The SPI logic is
 reset directly by ``rst_n``. While ``rst_n`` is low, ``spi_miso`` is released, the
 capture port outputs are low, ``trig_out`` is low, and SPI transfers are ignored. The
-first SPI transfer may start 200 ns after ``rst_n`` rises. No transfer may span the rise
+first SPI transfer may start 200 ns after ``rst_n`` rises. Before the first reset the
+capture port outputs are undefined, and a host assembles words only from the first rising
+edge of ``cap_clk`` after ``rst_n`` rises. No transfer may span the rise
 of ``rst_n``: ``spi_cs_n`` is high, or ``spi_sclk`` is still, from before ``rst_n`` rises
 until the 200 ns have passed. The SPI flops leave reset without a synchronizer, and this
 rule is what keeps their release safe.
