@@ -204,6 +204,7 @@ says = "places break TM2.bR"
 
 [[fault]]
 name = "signal_wire_topmetal1"
+needs = ["build/gomti_tcu/6_final.def"]
 build = "python3 tests/faults/signal_wire_topmetal1.py build/gomti_tcu/6_final.def"
 command = "python3 scripts/signal_layers.py build/gomti_tcu/6_final.def"
 says = "SIGNAL LAYERS FAIL"
