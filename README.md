@@ -7,13 +7,15 @@ after a trigger streams them to a host, oldest first, over a 16-bit source-synch
 capture port at 57.5 MHz. The host configures it over SPI. The core runs at 115 MHz in a
 68-pad ring with nine SRAM macros.
 
-![Final layout of the routed trial](doc/images/gomti_tcu_layout.png)
+![Final layout of run 017](doc/images/gomti_tcu_layout.png)
 
-**Status: not signed off.** The placed trial netlist meets the placement timing bar. A
-first pass through the clock tree, routing, the ECO stage and the GDS (with seal ring and
-fill) has been made, and the router still leaves 646 markers. The first whole sign-off run
-on it (run 015) passed the function, equivalence, placement, grid and power checks and
-gave figures for the rest; each miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** A whole `make signoff` has run to the end on the frozen RTL
+(run 017): synthesis, floorplan, power grid, placement, scan, clock tree, routing, the ECO
+stage, the GDS with seal ring and fill, every check of the sign-off command in both modes at
+all three corners, the own checks and the unit tests. Its verdict is SIGNOFF FAIL: 18 checks
+pass, and the misses (setup at the slow corner, one routing short, fill spacing, a few
+electrical pins, one register's shift port skew, and a bench fault in the gate-level run)
+stand in `signoff/pending` with their figures and causes.
 
 **RTL freeze.** The RTL is frozen from the commit that declares it here and in the
 specification (Floorplan, RTL freeze); its RTL is that of commit 02f39e6. The outline is
@@ -23,28 +25,37 @@ RTL change needs a reason from a report, a review finding or a failing test.
 ## Targets and results
 
 Figures at the slow corner include 5% derates early and late, 250 ps of setup uncertainty,
-scan flops and clock gates. Figures before routing rest on placement parasitics and are
+scan flops and clock gates. Figures of run 017 are the sign-off command's, on extracted
+wires, one corner a session. Figures before routing rest on placement parasitics and are
 estimates, not sign-off figures.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Core clock, slow corner, placed, func | 8.695 ns; WNS no worse than -0.43 ns at placement | WNS -0.12 ns, TNS -0.47 ns, ideal clocks | 009 |
-| Core clock after the tree, func | 8.695 ns | setup -0.10 ns (`rst_n` to `spi_miso`), hold +0.05 ns at the fast corner | 011 |
-| Scan shift | 40 ns | WNS +2.00 ns placed; +4.82 ns setup, +0.05 ns hold after the tree | 009, 011 |
+| Core clock, routed, func setup | no negative slack at any corner | slow -3.12 ns (548 of 20,802 endpoints, hold delay cells on SRAM data paths); typical +1.59 ns; fast +3.77 ns | 017 |
+| Hold, routed | no negative slack | func +0.134 / +0.072 / +0.008 ns at slow / typical / fast; shift -0.092 ns at slow (2 endpoints at `trig_in`), +0.071 / +0.008 ns | 017 |
+| Scan shift | 40 ns | setup +7.69 ns at slow; all eight chains shift intact (own check `scan-shift`) | 017 |
+| Clocks | clock pin slew 150 ps at typical; port registers within 0.6 ns (RMII) and 1.2 ns (shift) of the mean | 51 ps; RMII within 0.6 ns; in shift one register, the divider's falling-edge flop, 1.50 ns after the mean | 017 |
 | Port idle cycles in the workload drain | 0 | 0 | bench `workload` |
-| Capture port at the pins | 7 ns setup, 2 ns hold | 9.61 ns setup, 4.78 ns hold at the slow corner after the tree | own check `capture_phase` |
-| Cells | about 31,000 placed (the plan's estimate) | 53,435 synthesized, 60,948 placed, about 64,000 after the tree | 009, 011 |
+| Capture port at the pins | 7 ns setup, 2 ns hold | 9.39 ns setup, 4.80 ns hold at the slow corner, routed | 017, own check `capture-phase` |
+| Cells | about 31,000 placed (the plan's estimate) | 58,351 synthesized (sign-off's count), 80,408 placed with tie, tree, repair and antenna cells (fill excluded) | 017 |
 | Merge key width | 28 to 40, nearest to 31,000 cells | 28 | 009 |
-| Die | square, 52% starting utilization | 2,780 um die (7,728,400 um2), 2,056 um core, 50.8% at the floorplan | 009 |
-| Global route | no overflow | 0 overflow | 012 |
-| Detailed route | no marker | 1,258 markers after four passes; 646 after the ECO stage | 013, 014 |
-| Whole sign-off, func setup at slow, extracted | no negative slack | -5.45 ns, 634 endpoints, from tie nets of up to 796 pins (18 ns ramps); the fix is in the flow, not yet routed | 015 |
-| Whole sign-off, hold at fast | no negative slack | func -0.078 ns, shift -0.21 ns | 015 |
-| Whole sign-off, checks passed | all | design, size, bench, coverage, equivalence, placement, grid, parasitics, corners, macros, power, IR, constrained, exceptions | 015 |
-| Static IR drop | 1.6% at the power-virus power | VDD 0.30%, VSS 0.24% at 44.0 mW of workload power, before any fix; maps in `doc/images/ir_VDD.png` and `ir_VSS.png`, hot spots north of the centre (hand estimate 0.57% at an assumed 130 mW) | 015, own check `ir_maps` |
-| Testbench | every run passes | 12 of 12 runs | bench |
-| Coverage | 90% lines and branches | 98.5% lines, 97.9% branches | coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | mutants |
+| Die | square, 52% starting utilization | 2,780 um die (7,728,400 um2), 2,056.32 um core, 50.8% at the floorplan, 62.8% with macros after the ECO | 016, 017 |
+| Global route | no overflow | 0 overflow | 016, 017 |
+| Detailed route | no marker | 0 after 12 passes (run 016); run 017: 3 after 30 passes, 1 short after the ECO | 016, 017 |
+| Antenna | no violation | none (the ECO repairs again after its routes) | 017 |
+| DRC | no marker | 518, all fill spacing (AFil.b 380, M2Fil.b 138); density passes on every layer | 017 |
+| LVS | clean | one short (the routing short); all else matches | 017 |
+| Power at the workload window | figure only | 75.5 mW: 45.1 mW core, 30.4 mW pads | 017 |
+| Static IR drop | 1.6% at the power-virus power | VDD 0.18%, VSS 0.15% at 45.1 mW of core power, fed at every core supply pad; maps `doc/images/ir_VDD_run017.png`, `ir_VSS_run017.png`, hot spots east of the centre (VDD, 1,985 um, 1,615 um) and at the centre (VSS); before the pad straps 0.30% (run 015, `ir_VDD.png`, `ir_VSS.png`) | 015, 017, own check `ir-maps` |
+| Crossings | every crossing listed and safe by structure | 7,576 crossings, 0 unlisted | 017 |
+| Equivalence, RTL to netlist | equal | pass (scan enable at 0) | 017 |
+| Testbench | every run passes | 12 of 12 runs | 017 |
+| Gate-level runs | every run passes | run 017: 37 of 48 final-netlist runs before the bench fix (11 seed2 runs failed on a bench fault); synthesized netlist 24 of 24 | 017 |
+| Coverage | 90% lines and branches | 98.5% lines, 97.9% branches | 017 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | 017 |
+
+The cell count is about twice the plan's estimate (see the specification, Units).
 
 ## Repository
 
@@ -78,18 +89,20 @@ build machine, and Debian's `rumur` for the protocol models.
 | `make place` | Synthesis, floorplan, power grid and placement |
 | `make own-checks` | The own checks, on the results of a whole sign-off run |
 | `make signoff` | Everything from a clean checkout to the GDS, the whole sign-off run, the own checks and the unit tests |
+| `make signoff SIGNOFF_ARGS=--record` | The same, and the sign-off run renews `runs/signoff.csv`, which it writes |
+| `make stage-timing STAGE=5_cts` | Timing of a stage's database in both modes, one corner a session, with placement parasitics |
 | `make layout-image` | The layout picture above, from the final GDS |
 
 ## Closed and open
 
 Closed: the interface and specification; the ring and merge protocol, model-checked in
-Murphi with each counterexample a testbench case; the RTL of every unit; the testbench with
-its twelve runs, coverage and mutants; the constraints of both modes; the flow through
-placement, with early sign-off and the floorplan check in CI; placement timing within 5% of
-the period.
+Murphi with each counterexample a testbench case; the RTL of every unit, now frozen; the
+testbench with its twelve runs, coverage and mutants; the constraints of both modes; the flow
+from synthesis to the GDS, with early sign-off and the floorplan check in CI; a whole sign-off
+run of the frozen RTL.
 
-Open: a clean detailed route (tie nets of up to 796 pins crowd Metal2), the whole sign-off
-run with its timing, power, IR maps and decks, and the own checks on the final layout; the
-RTL freeze, which follows the first sign-off figures. The cell count
-is about twice the plan's estimate (see the specification, Units). Each open sign-off item
-and its figure is in `signoff/pending`.
+Open, each in `signoff/pending` with its figure: setup at the slow corner, the shift hold at
+`trig_in`, one routing short, the fill spacing of the GDS stage, the electrical pins behind
+hold delay cells and the `spi_miso` pad's load, and one register's shift port skew. The
+routing check's `top_layer` item counts the bond pad ports of the pad ring; it stands under a
+`tool:` row, and the own check `signal-layers` takes its place for the wiring.
