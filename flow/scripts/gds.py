@@ -103,8 +103,9 @@ cells.merge()
 log("outlines gathered")
 
 
-def fill(area, boxes, pitch, label):
-    """Fill an area with a tile of boxes on a fixed pitch; returns what no whole tile fits."""
+def fill(area, boxes, pitch, label, margin=0.0):
+    """Fill an area with a tile of boxes on a fixed pitch; returns what no whole tile fits, margin
+    clear of the tiles."""
     cell = stream.create_cell(f"fill_{label}")
     for number, box in boxes:
         cell.shapes(layer(number, 22)).insert(pya.Box(*[um(value) for value in box]))
@@ -113,7 +114,7 @@ def fill(area, boxes, pitch, label):
     remaining = pya.Region()
     before = design.child_instances()
     design.fill_region(area, cell.cell_index(), extent, pya.Vector(um(pitch), 0), pya.Vector(0, um(pitch)),
-                       origin, remaining, pya.Vector(), None)
+                       origin, remaining, pya.Vector(um(margin), um(margin)), None)
     log(f"{label}: {design.child_instances() - before} fill arrays")
     return remaining
 
@@ -136,10 +137,11 @@ def shapes_of(*pairs):
 # Activ and GatPoly fill go outside every cell, macro and pad, 1.1 um clear of them. The cells,
 # memories and pads give about 27% Activ and 6% GatPoly of the die, against minimums of 35% and
 # 15%, so the free area takes both in a checkerboard of 4.9 um squares 1.1 um apart, and Activ
-# alone where a whole tile does not fit.
+# alone where a whole tile does not fit. The Activ squares keep the tile's own 1.1 um from the
+# tiles, since the two patterns have different pitches (kit: Activ fill 0.42 um apart).
 front_area = inner.sized(-um(2.0)) - cells.sized(um(1.1)) - blocks.sized(um(1.1))
 checkerboard = [(1, (0, 0, 4.9, 4.9)), (5, (6.0, 0, 10.9, 4.9)), (5, (0, 6.0, 4.9, 10.9)), (1, (6.0, 6.0, 10.9, 10.9))]
-rest = fill(front_area, checkerboard, 12.0, "front_end")
+rest = fill(front_area, checkerboard, 12.0, "front_end", margin=1.1)
 fill(rest, [(1, (0, 0, 3.4, 3.4))], 5.0, "activ")
 
 
@@ -147,6 +149,7 @@ def fill_passes(area, number, passes, label):
     """Fill an area in passes of squares, each pass into what the one before left, each free
     polygon with its own origin, so that narrow gaps between wires take fill too."""
     rest = area
+    fill_cells = []
     for size, space in passes:
         cell = stream.create_cell(f"fill_{label}_{size}")
         cell.shapes(layer(number, 22)).insert(pya.Box(0, 0, um(size), um(size)))
@@ -158,6 +161,41 @@ def fill_passes(area, number, passes, label):
                            unfilled)
         log(f"{label}: {design.child_instances() - before} fill arrays of {size} um")
         rest = parts + unfilled
+        fill_cells.append(cell.cell_index())
+    clear_crowded(number, reversed(fill_cells), label)
+
+
+def clear_crowded(number, fill_cells, label):
+    """Delete the fill squares that come closer than the kit's 0.42 um to other fill, the
+    smallest squares first."""
+    # The fill margin keeps each pass clear of the passes before it, but within one pass the
+    # tool gives each part of a polygon its own origin and keeps no space between those parts,
+    # so squares of one pass can come 0.22 um apart (138 M2Fil.b markers on run 017's GDS).
+    deleted = 0
+    for fill_cell in fill_cells:
+        squares = pya.Region(design.begin_shapes_rec(layer(number, 22)))
+        crowded = squares.interacting(squares.space_check(um(0.42)).polygons(1))
+        boxes = [square.bbox().enlarged(-1, -1) for square in crowded.each()]
+
+        # split the arrays that hold a crowded square, then delete the squares
+        arrays = {}
+        for box in boxes:
+            for instance in design.each_overlapping_inst(box):
+                if instance.cell_index == fill_cell and instance.is_regular_array():
+                    arrays[instance.to_s()] = instance
+        for instance in arrays.values():
+            instance.explode()
+        crowded_instances = {}
+        for box in boxes:
+            for instance in design.each_overlapping_inst(box):
+                if instance.cell_index == fill_cell:
+                    crowded_instances[instance.to_s()] = instance
+        for instance in crowded_instances.values():
+            instance.delete()
+        deleted += len(crowded_instances)
+    squares = pya.Region(design.begin_shapes_rec(layer(number, 22)))
+    left = squares.space_check(um(0.42)).count()
+    log(f"{label}: {deleted} fill squares deleted closer than 0.42 um to other fill, {left} spaces left")
 
 
 # metal fill
