@@ -393,8 +393,11 @@ test, named in its commit.
 Power grid
 ----------
 
-A core ring on TopMetal1 and TopMetal2 is joined to the pad ring's supply rails.
-TopMetal1 stripes run north-south and TopMetal2 stripes east-west over the whole core,
+A core ring on TopMetal1 and TopMetal2 is joined to the pad ring's supply rails, and each
+of the twelve core supply pads joins its own ring by straps of its own, up to 30 um wide and
+5 um clear of other shapes: on TopMetal2 at the west and east pads and to the north VDD
+ring, and on TopMetal1 under the VDD ring for the north VSS pads (28 to 60 um of strap a
+pad). Sign-off feeds each rail at those straps' pad ends. TopMetal1 stripes run north-south and TopMetal2 stripes east-west over the whole core,
 with via stacks to the Metal1 rails at every crossing. Metal5 stripes cross each macro's
 Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join TopMetal1. The limit is 2%
 of 1.2 V per rail at 1.25 times the power-virus power, which is 1.6% (19 mV) at the power
@@ -438,6 +441,11 @@ That leaves a margin of 2.8 against the 19 mV allowed. The TopMetal2 stripes are
 under 5 um wide so that the 5 um spacing rule for wide lines does not apply to them; the
 10 um ring keeps 5 um to its neighbours. These are estimates; the sign-off run's static
 analysis at the workload's power replaces them.
+
+The sign-off run of run 017 measured 2.15 mV (0.18%) on VDD and 1.74 mV (0.15%) on VSS
+at 45.1 mW of core power in the workload window, against 3.60 mV and 2.88 mV in run 015,
+when only the west and east pads fed the grid. The power-virus power of the estimate above
+(130 mW) was not reached by the workload run.
 
 Timing budgets
 --------------
