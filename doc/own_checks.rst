@@ -141,10 +141,9 @@ Each check was run once on a damaged copy, and failed.
 Latest results
 --------------
 
-No routed database, GDS or whole sign-off run exists yet. The checks were last run on the
-database after the clock tree (``5_cts.odb``, with nine lockup latches), with parasitics
-estimated from placement, and on the RTL. These figures show that the scripts run and are
-not sign-off results.
+The checks ran at the end of ``make signoff`` on run 017, the whole sign-off of the frozen RTL,
+on its final netlist, database with the sign-off run's extracted parasitics, GDS and DEF. All
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -154,30 +153,39 @@ not sign-off results.
      - Input
      - Result
    * - ``scan-shift``
-     - netlist after the tree
+     - final netlist
      - PASS: 9,716 scan flops and 9 lockup latches in chains of 1,213 to 1,215 flops, each
-       shifts 300 bits intact
+       shifts its pattern intact (1,516 clocks)
    * - ``four-state-rtl``
      - RTL
      - PASS: 23,361 samples, 40 words in one record, no unknown output
    * - ``four-state-netlist``
-     - netlist after the tree
+     - final netlist
      - PASS: the same run on the kit's cell models, no unknown output
    * - ``clock-slew``
      - SDCs
      - PASS: not applicable, no clock-path slew limit
    * - ``tm2-spacing``
-     - placed database
-     - PASS: 127 TopMetal2 shapes wider than 5 um, no place under 5 um
+     - final GDS
+     - PASS: 216 TopMetal2 shapes wider than 5 um, pad straps included, no place under 5 um
    * - ``capture-phase``
-     - database after the tree
-     - PASS: worst setup 9.61 ns and hold 4.78 ns (slow), 10.79 and 4.43 ns (typical),
-       11.51 and 4.23 ns (fast); the outputs change up to 6.17 ns after ``cap_clk``
-       rises at the slow corner, 1.83 ns later than half a cycle
+     - final database, extracted
+     - PASS: worst setup 9.39 ns and hold 4.80 ns (slow), 10.74 and 4.47 ns (typical),
+       11.53 and 4.30 ns (fast); at the slow corner the outputs change about 6.1 to 6.3 ns
+       after ``cap_clk`` rises, 1.76 to 1.93 ns later than half a cycle
    * - ``layout-figures``
-     - database after the tree
-     - PASS: utilization 60.8%, 71,505 cells; ``clk`` latency 2.81 to 4.53 ns (slow),
-       1.89 to 3.07 ns (typical), 1.36 to 2.22 ns (fast), skew 1.72, 1.18 and 0.86 ns
+     - final database, extracted
+     - PASS: utilization 62.8%, 80,408 cells; ``clk`` latency 2.80 to 4.91 ns (slow),
+       1.75 to 3.16 ns (typical), 1.16 to 2.15 ns (fast), skew 2.11, 1.41 and 0.99 ns
    * - ``ir-maps``
-     - none
-     - not run: no whole sign-off run
+     - ``ir/`` of the sign-off run
+     - PASS: VDD 2.15 mV (0.18%), VSS 1.74 mV (0.15%); hottest VDD instances east of the
+       centre at (1,985, 1,615) um, hottest VSS at (1,610, 1,527) um; maps
+       ``doc/images/ir_VDD_run017.png``, ``ir_VSS_run017.png``
+   * - ``signal-layers``
+     - final DEF
+     - PASS: every signal and clock wire on Metal1 to Metal5, 50 ports on bond pads
+
+The ``clk`` skew of 2.11 ns at the slow corner is over the whole tree, the gated and test-mux
+branches included; sign-off judges only the registers on port paths, where it passes but for
+one register in shift.
