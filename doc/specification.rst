@@ -129,7 +129,10 @@ and the register file's 1,050 flops make up most of the rest. The merge key widt
 the count by only about 110 cells a bit, so it is set to 28, the lowest value of its
 range, and the count stays near 61,000 placed cells. The specification's limits give a
 ceiling of 62,000 cells, twice the estimate, and the size check allows 1.5 times that in
-the synthesized netlist, so the design is within them.
+the synthesized netlist, so the design is within them. Sign-off's own count of the frozen
+RTL's synthesized netlist is 58,351 cells, 53,755 of them logic, with 9,716 registers (run
+017); the final layout holds 80,408 cells without fill, after a tie cell for each constant
+load, the clock tree, repair and antenna diodes.
 
 Records and the merge
 ---------------------
