@@ -18,3 +18,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cells,are
 017_whole_signoff,2026-12-25,bdac119,sign-off,-3.118,-296.5,-0.092,0,518,80408,1362279,frozen RTL; pad straps; new clock tree; ECO on extracted wires; 18 checks pass; 1 routing short; DRC only fill spacing; power 75.5 mW (45.1 core); IR 0.18%
 018_short_reroute,2026-12-25,f75e2cf,ECO (failed),,,,,1,,,the one net shorted to VSS rerouted from a new global route: 18 markers to 1 in two passes then stuck at 1 under a TopMetal1 VSS stripe; stopped after 8 min; run 017 views stand
 019_eco_hold_guard,2026-12-25,0a523a9,ECO trial (failed),-3.78,-518.7,0.01,,2,,,func-guarded shift hold repair and three setup rounds on a copy of run 017: guard keeps hold cells off the worst path but repeated legalization on stale parasitics worsens setup; not committed
+020_fill_drc,2026-12-25,0a523a9,DRC,,,,,0,80408,1362279,GDS of run 017 with the fixed fill; signoff --only drc: every rule passes (was AFil.b 380 and M2Fil.b 138)
