@@ -31,6 +31,12 @@ include flow/flow.mk
 # own checks of what sign-off does not measure
 include scripts/own_checks.mk
 
+# BIST run on the final netlist with the kit's SRAM models
+include tests/bist_final/bist_final.mk
+
+# hand-off views of the final database
+include flow/views.mk
+
 # everything from a clean checkout to the GDS, the whole sign-off run and the own checks
 signoff:
 	status=0; \

@@ -48,9 +48,13 @@ if {[llength $scan_data]} {
   set_false_path -hold -to $scan_data
 }
 
-# board driver and load
+# board driver and loads (specification's limits: Pads)
+# A board driver at every input. The capture port, the forwarded clock and the trigger output
+# drive 10 pF of board each. spi_miso is rated for 9.5 pF of board: its tri-state pad is
+# characterised to 10 pF at the pad pin, and the bond pad adds 0.35 pF.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [all_outputs]
+set_load 10.0 [get_ports {cap_clk cap_valid cap_last cap_data[*] trig_out}]
+set_load 9.5 [get_ports spi_miso]
 
 # RMII receive
 # The board gives these budgets at the pins, so they count from the clock's edge at its pin and
