@@ -1,0 +1,93 @@
+// BIST port activity at one macro
+
+`timescale 1ns / 1ps
+
+module bist_port_monitor #(
+  parameter int WORDS = 512
+) (
+  input wire       clk,
+  input wire       counting,
+  input wire       bist_mode,
+  input wire       enable,
+  input wire       write,
+  input wire       read,
+  input wire [8:0] addr,
+  input wire       data_solid,
+  input wire       port_b_active
+);
+
+  integer     mode_cycles;
+  integer     writes;
+  integer     reads;
+  integer     mixed_writes;
+  integer     unknowns;
+  integer     out_of_range;
+  integer     port_b_cycles;
+  reg [511:0] written;
+  reg [511:0] read_back;
+
+  initial begin
+    mode_cycles = 0;
+    writes = 0;
+    reads = 0;
+    mixed_writes = 0;
+    unknowns = 0;
+    out_of_range = 0;
+    port_b_cycles = 0;
+    written = 512'd0;
+    read_back = 512'd0;
+  end
+
+  // count what the macro takes at each clock edge
+  always @(posedge clk) begin
+    if (counting) begin
+      if (port_b_active !== 1'b0) begin
+        port_b_cycles = port_b_cycles + 1;
+      end
+      if (bist_mode !== 1'b0 && bist_mode !== 1'b1) begin
+        unknowns = unknowns + 1;
+      end else if (bist_mode) begin
+        mode_cycles = mode_cycles + 1;
+        if (enable !== 1'b0 && enable !== 1'b1) begin
+          unknowns = unknowns + 1;
+        end else if (enable) begin
+          if (^{write, read, addr} === 1'bx) begin
+            unknowns = unknowns + 1;
+          end else if (addr >= WORDS) begin
+            out_of_range = out_of_range + 1;
+          end else if (write) begin
+            writes = writes + 1;
+            written[addr] = 1'b1;
+            if (data_solid !== 1'b1) begin
+              mixed_writes = mixed_writes + 1;
+            end
+          end else if (read) begin
+            reads = reads + 1;
+            read_back[addr] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  function integer words_written;
+    integer index;
+    begin
+      words_written = 0;
+      for (index = 0; index < 512; index = index + 1) begin
+        words_written = words_written + written[index];
+      end
+    end
+  endfunction
+
+  function integer words_read;
+    integer index;
+    begin
+      words_read = 0;
+      for (index = 0; index < 512; index = index + 1) begin
+        words_read = words_read + read_back[index];
+      end
+    end
+  endfunction
+
+endmodule
