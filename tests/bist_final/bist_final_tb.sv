@@ -268,8 +268,12 @@ module bist_final_tb;
     integer expected;
     begin
       expected = MARCH_PASSES * words[index];
-      $display("bist_final: %0s ports: %0d cycles in BIST mode, %0d writes, %0d reads, %0d of %0d words written and read back, port B %0d accesses",
-               macro_name[index], mode_cycles, writes, reads, (written < read_back) ? written : read_back, words[index], port_b);
+      $write("bist_final: %0s ports: %0d cycles in BIST mode, %0d writes, %0d reads, %0d of %0d words written and read back",
+             macro_name[index], mode_cycles, writes, reads, (written < read_back) ? written : read_back, words[index]);
+      if (index >= 7) begin
+        $write(", port B %0d accesses", port_b);
+      end
+      $display("");
       check("cycles in BIST mode differ from 5124", mode_cycles == BIST_CYCLES);
       check("write count differs from March C-", writes == expected);
       check("read count differs from March C-", reads == expected);
