@@ -72,7 +72,8 @@ export RING_SPACING_UM = 5.0
 export RING_OFFSET_UM = 4.5
 export TOP1_WIDTH_UM = 6.0
 export TOP1_PITCH_UM = 60.0
-export TOP2_WIDTH_UM = 4.8
+# 10 um TopMetal2 stripes keep 20 um between the nets, four times the 5 um of TM2.bR.
+export TOP2_WIDTH_UM = 10.0
 export TOP2_PITCH_UM = 60.0
 export MACRO_STRAP_WIDTH_UM = 2.0
 export MACRO_STRAP_PITCH_UM = 40.0

@@ -10,7 +10,7 @@ define_pdn_grid -name core_grid -voltage_domains CORE
 
 # Join the core ring on both top metals to the pad ring's supply rails. TopMetal2 lines wider
 # than 5 um must keep 5 um to their neighbours over runs of more than 50 um, so the ring spacing
-# is 5 um and the TopMetal2 stripes stay at 4.8 um.
+# is 5 um and the TopMetal2 stripes of the two nets stay at least 5 um apart.
 set ring_width $::env(RING_WIDTH_UM)
 set ring_spacing $::env(RING_SPACING_UM)
 set ring_offset $::env(RING_OFFSET_UM)
@@ -23,6 +23,8 @@ add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_
 
 # TopMetal1 north-south and TopMetal2 east-west over the whole core, VDD and VSS half a pitch
 # apart
+# No signal is routed above Metal5, so the TopMetal2 stripes are made wide to lower the drop at
+# the core centre without costing a routing track.
 set top1_width $::env(TOP1_WIDTH_UM)
 set top1_pitch $::env(TOP1_PITCH_UM)
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top1_width -pitch $top1_pitch \
@@ -112,19 +114,20 @@ proc pin_rects {inst pin_name layer} {
   return $rects
 }
 
-# Place an array of TopVia2 cuts that fills a rectangle with 1 um of enclosure.
-proc via_array {swire rect} {
+# Place an array of TopVia2 cuts that fills a rectangle with 1 um of enclosure, or the margin
+# given.
+proc via_array {swire rect {margin 1.0}} {
   global block dbu top1 top2 cut
   lassign $rect x0 y0 x1 y1
   set size [expr {round(0.9 * $dbu)}]
   set space [expr {round(1.06 * $dbu)}]
-  set enclosure [expr {round(1.0 * $dbu)}]
+  set enclosure [expr {round($margin * $dbu)}]
   set columns [expr {($x1 - $x0 - 2 * $enclosure + $space) / ($size + $space)}]
   set rows [expr {($y1 - $y0 - 2 * $enclosure + $space) / ($size + $space)}]
   if {$columns < 1 || $rows < 1} {
     error "no room for a TopVia2 cut in $rect"
   }
-  set name "pad_strap_via_${columns}x${rows}"
+  set name "top_via2_${columns}x${rows}"
   set via [$block findVia $name]
   if {$via eq "NULL"} {
     set via [odb::dbVia_create $block $name]
@@ -388,6 +391,86 @@ foreach inst [$block getInsts] {
   puts [format "%s joins the %s ring over %.2f um of strap" [$inst getName] $net_name [expr {double($width_total) / $dbu}]]
 }
 puts "$strap_count pad straps"
+
+# TopMetal2 stripe ends at the west and east ring
+# pdngen carries only some TopMetal2 stripes on to the west and east ring sides (8 of the 34 of
+# VDD in run 017) and stops the others at the outermost TopMetal1 stripes, so the pads there
+# fed the core mostly through the north and south ring. Each stripe left short is carried on
+# to its ring side and joined to it by a via array, where it keeps 5 um from the other net's
+# TopMetal2 and from any TopMetal2 that it does not touch.
+set extension_count 0
+set top2_rects {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $top2} {
+        lappend top2_rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getName]]
+      }
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set sides {}
+  set stripes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box getWireShapeType] eq "RING" && [$box getTechLayer] eq $top1} {
+        lappend sides $rect
+      } elseif {[$box getWireShapeType] eq "STRIPE" && [$box getTechLayer] eq $top2
+                && [$box xMin] > [$core xMin] && [$box xMax] < [$core xMax]
+                && [$box xMax] - [$box xMin] > ([$core xMax] - [$core xMin]) / 2} {
+        lappend stripes $rect
+      }
+    }
+  }
+  if {[llength $sides] != 2} {
+    error "$net_name: [llength $sides] TopMetal1 ring sides"
+  }
+  set sides [lsort -integer -index 0 $sides]
+  set swire [odb::dbSWire_create $net ROUTED]
+
+  foreach stripe $stripes {
+    lassign $stripe x0 y0 x1 y1
+    foreach side $sides end {west east} {
+      lassign $side ring_x0 ring_y0 ring_x1 ring_y1
+      if {$end eq "west"} {
+        set piece [list $ring_x0 $y0 $x0 $y1]
+      } else {
+        set piece [list $x1 $y0 $ring_x1 $y1]
+      }
+      lassign $piece px0 py0 px1 py1
+
+      # Skip the end if another TopMetal2 shape lies within 5 um of the piece, unless it is of
+      # the same net and overlaps the piece.
+      set clear 1
+      foreach rect $top2_rects {
+        lassign $rect bx0 by0 bx1 by1 owner
+        if {$owner eq $net_name && $bx0 <= $px1 && $bx1 >= $px0 && $by0 <= $py1 && $by1 >= $py0} {
+          continue
+        }
+        if {$bx0 < $px1 + $strap_space && $bx1 > $px0 - $strap_space
+            && $by0 < $py1 + $strap_space && $by1 > $py0 - $strap_space} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} {
+        continue
+      }
+      odb::dbSBox_create $swire $top2 {*}$piece STRIPE
+      via_array $swire [list $ring_x0 $y0 $ring_x1 $y1] 0.5
+      incr extension_count
+      puts [format "stripe end %s %s at y %.2f um, %.2f um long" $net_name $end \
+        [expr {double($y0) / $dbu}] [expr {double($px1 - $px0) / $dbu}]]
+    }
+  }
+}
+puts "$extension_count TopMetal2 stripe ends carried to the ring"
 
 # check the grid
 global_connect
