@@ -89,11 +89,35 @@ export PLACE_DENSITY = 0.62
 # Liberty's fan-out limit of 8 holds on clock nets too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# Buffers every 300 um along the H-tree: at 100 um the register tree of clk was 19 buf_8 stages
+# deep, 3.4 to 4.5 ns at the slow corner after routing (run 017); at 300 um its placed estimate
+# falls by 0.8 ns and its spread by a third (clock tree trials, run 024).
+export CTS_BUF_DISTANCE = 300
+# SRAM clock pins are tapped this much ahead of the balanced register leaves of clk at the slow
+# corner: the macros' input hold (1.05 ns) less a register's clock-to-output (0.47 ns), so that a
+# register at the macro's pins meets it without delay cells (specification, Clocks).
+export SRAM_CLOCK_ADVANCE_NS = 0.6
+# Leaves of clk earlier than this percentile of all leaves' arrival, on global routes at the slow
+# corner, get buffers in front of their registers, one for each step of lag.
+export CLOCK_BALANCE_PERCENTILE = 90
+export CLOCK_BALANCE_STEP_NS = 0.12
 
 # timing repair after the tree, at the slow and fast corners
 export SETUP_MARGIN_NS = 0.2
 export HOLD_MARGIN_NS = 0.05
+# Hold repair adds no delay where setup slack would fall below this margin: after the tree, where
+# routing still costs setup paths about half a nanosecond, and in the ECO on extracted wires.
+export CTS_HOLD_SETUP_MARGIN_NS = 0.6
+export HOLD_SETUP_MARGIN_NS = 0.2
+# Shift hold repair, which cannot see functional setup, first keeps off nets with less than this
+# functional setup slack at the slow corner (a delay cell costs up to 1.5 ns there), then off
+# nets below the hold repair's setup margin.
+export FUNC_GUARD_NS = 1.5
+# The ECO takes out earlier delay cells on nets with less functional setup slack than this, and
+# repairs their hold again where it costs no setup.
+export HOLD_REMOVE_SLACK_NS = 0.3
+# extra hold margin at the tester's inputs in shift (the tester holds 2 ns after clk at the pin)
+export TESTER_HOLD_MARGIN_NS = 0.3
 # Wires longer than this are buffered after the tree.
 export MAX_WIRE_UM = 400
 

@@ -81,17 +81,17 @@ gds: $(BUILD_DIR)/6_final.gds
 $(BUILD_DIR)/5_1_scan.odb: $(BUILD_DIR)/4_place.odb $(FLOW_DIR)/scripts/scan.tcl $(STAGE_SCRIPTS)
 	set -o pipefail; $(OPENROAD) $(FLOW_DIR)/scripts/scan.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_1_scan.log
 
-$(BUILD_DIR)/5_2_cts.odb: $(BUILD_DIR)/5_1_scan.odb $(FLOW_DIR)/scripts/cts.tcl $(STAGE_SCRIPTS)
+$(BUILD_DIR)/5_2_cts.odb: $(BUILD_DIR)/5_1_scan.odb $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/hold.tcl $(FLOW_DIR)/scripts/clock_balance.tcl $(STAGE_SCRIPTS)
 	set -o pipefail; $(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_2_cts.log
 
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb $(FLOW_DIR)/scripts/route.tcl $(STAGE_SCRIPTS)
 	set -o pipefail; $(OPENROAD) $(FLOW_DIR)/scripts/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_route.log
 
-$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_2_cts.odb $(FLOW_DIR)/scripts/cts_shift.tcl $(STAGE_SCRIPTS)
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_2_cts.odb $(FLOW_DIR)/scripts/cts_shift.tcl $(FLOW_DIR)/scripts/hold.tcl $(STAGE_SCRIPTS)
 	set -o pipefail; $(OPENROAD) $(FLOW_DIR)/scripts/cts_shift.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_3_cts_shift.log
 
 # ECO on the routed database; it writes the final database, DEF and netlist
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_route.odb $(FLOW_DIR)/scripts/eco.tcl $(STAGE_SCRIPTS)
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_route.odb $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/hold.tcl $(STAGE_SCRIPTS)
 	set -o pipefail; $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/7_eco.log
 
 # GDS of the final database, with the seal ring and fill

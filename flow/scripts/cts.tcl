@@ -242,52 +242,6 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "$split_buffers buffers split the clock nets"
 
-# leaves of each root: nets driven by a tree buffer whose loads are all register clock pins
-set leaves {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
-    continue
-  }
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      set leaf 0
-      break
-    }
-  }
-  if {$leaf} {
-    set box [[$driver getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    dict lappend leaves [[tree_root $net] getName] [list $net $x $y]
-  }
-}
-
-# hang each SRAM clock pin on the nearest leaf of its own root with room under the fan-out limit
-foreach pair $macro_clocks {
-  lassign $pair iterm root_name
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 1e12
-  foreach leaf [dict get $leaves $root_name] {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance && [sink_count $net] < 8} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no leaf of $root_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  $iterm connect $best
-  puts [format "%s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
-}
-
 # legal placement of the tree
 detailed_placement
 
@@ -295,8 +249,80 @@ detailed_placement
 # registers' mean clock arrival at each corner.
 set ::clock_tree_built 1
 read_checked_sdc $::env(SDC_FILE)
+
+# balance the leaves of clk on global routes (specification, Clocks)
+source $::env(FLOW_DIR)/scripts/clock_balance.tcl
+set leaf_target [balance_clock_leaves $::env(CLOCK_BALANCE_PERCENTILE) $::env(CLOCK_BALANCE_STEP_NS) 6 2]
+
+# hang each SRAM clock pin on a tap of clk ahead of the registers
+# The kit's SRAMs latch their inputs about a nanosecond after the clock edge: at the slow corner
+# their data pins need -0.94 ns of setup and 1.05 ns of hold, at the fast corner -0.30 and 0.41.
+# A macro clocked with its registers therefore needs about a nanosecond of delay on every short
+# path into it (run 017: 247 hold cells on SRAM data, address and enable pins, some on setup-critical
+# paths), while its read data, 6.48 ns after the clock at the slow corner, has little room left.
+# Each SRAM clock pin takes instead the net of the ungated clk tree, within 400 um and under the
+# fan-out limit, whose arrival (with 0.15 ps a micron of wire) best matches the
+# leaf target of the balanced tree less SRAM_CLOCK_ADVANCE_NS at the slow corner (specification,
+# Clocks).
+proc worst_arrival {iterm} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin [$iterm getName /]] vertices] 0] rise max]
+  return [expr {[$path arrival] * 1e9}]
+}
+proc clk_taps {} {
+  set taps {}
+  set clk_pad [pad_of clk]
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] || [sink_count $net] >= 8} {
+      continue
+    }
+    set root_driver [[tree_root $net] getFirstOutput]
+    if {$root_driver eq "NULL" || [$root_driver getInst] ne $clk_pad} {
+      continue
+    }
+    lappend taps $net [worst_arrival $driver] {*}[load_xy $driver]
+  }
+  return $taps
+}
+proc best_tap {taps x y target} {
+  set best ""
+  set best_error 1e9
+  foreach {net arrival tap_x tap_y} $taps {
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    set error [expr {abs($arrival + $distance * 0.15e-6 - $target)}]
+    if {$distance <= 400000 && $error < $best_error && [sink_count $net] < 8} {
+      set best $net
+      set best_error $error
+    }
+  }
+  return [list $best $best_error]
+}
+report_worst_slack -max
+set clk_mean [mean_clock_arrival clk slow]
+set sram_target [expr {$leaf_target - $::env(SRAM_CLOCK_ADVANCE_NS)}]
+set taps [clk_taps]
+puts [format "registers' mean arrival of clk %.2f ns, leaf target %.2f ns at slow; SRAM clock target %.2f ns" \
+  $clk_mean $leaf_target $sram_target]
+foreach pair $macro_clocks {
+  lassign $pair iterm root_name
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [best_tap $taps $x $y $sram_target] best best_error
+  if {$best eq ""} {
+    error "no tap of clk within 400 um for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $best
+  puts [format "%s/%s on %s, %.2f ns from its target" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] $best_error]
+}
+detailed_placement
+time_on_global_routes
+foreach pair $macro_clocks {
+  set iterm [lindex $pair 0]
+  puts [format "%s/%s at %.2f ns" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [worst_arrival $iterm]]
+}
 check_constraints cts
-estimate_parasitics -placement
 
 # give the RMII and SPI test muxes an early tap of clk
 # In test mode clk reaches these branches through the muxes' test inputs, which the tree
@@ -305,24 +331,7 @@ estimate_parasitics -placement
 # ungated net of the clk tree, within 400 um and under the fan-out limit, whose arrival (with
 # 0.15 ps a micron of wire) best matches the mean arrival of clk less the branch's own latency
 # from the mux, at the slow corner.
-proc worst_arrival {iterm} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin [$iterm getName /]] vertices] 0] rise max]
-  return [expr {[$path arrival] * 1e9}]
-}
-set clk_mean [mean_clock_arrival clk slow]
-set clk_pad [pad_of clk]
-set taps {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] || [sink_count $net] >= 8} {
-    continue
-  }
-  set root_driver [[tree_root $net] getFirstOutput]
-  if {$root_driver eq "NULL" || [$root_driver getInst] ne $clk_pad} {
-    continue
-  }
-  lappend taps $net [worst_arrival $driver] {*}[load_xy $driver]
-}
+set taps [clk_taps]
 foreach {mux clock} {u_mux_rmii rmii_ref_clk u_mux_spi spi_sclk} {
   foreach inst [$block getInsts] {
     if {![string match *${mux}/u_mux [$inst getName]]} {
@@ -376,9 +385,12 @@ foreach port [$block getBTerms] {
   lappend held $net $driver
 }
 
-# repair setup, then hold with a margin, at both corners
+# Repair setup, then hold with a margin, at both corners. Hold repair keeps its delay cells off
+# paths with less than CTS_HOLD_SETUP_MARGIN_NS of setup slack, since routing costs setup paths
+# about half a nanosecond more than these estimates show; the ECO repairs the rest on extracted
+# wires.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin $::env(CTS_HOLD_SETUP_MARGIN_NS)
 foreach object $held {
   $object setDoNotTouch 0
 }
@@ -395,4 +407,8 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {fanout cap slew} -digits 3
 report_design_area
+
+# functional setup slack of each net, for the shift hold repair that follows
+source $::env(FLOW_DIR)/scripts/hold.tcl
+write_func_slack $build/5_2_cts_func_slack.txt $::env(FUNC_GUARD_NS)
 write_db $build/5_2_cts.odb

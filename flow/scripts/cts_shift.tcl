@@ -21,8 +21,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair hold in shift, where every branch runs on clk and each scan stitch is a short path
-# between skewed branches.
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
+# between skewed branches. Delay cells stay off nets short of functional setup slack, and the
+# tester's inputs get a margin of their own.
+source $::env(FLOW_DIR)/scripts/hold.tcl
+tighten_tester_inputs $::env(TESTER_HOLD_MARGIN_NS)
+repair_shift_hold $build/5_2_cts_func_slack.txt [list $::env(FUNC_GUARD_NS) $::env(CTS_HOLD_SETUP_MARGIN_NS)] \
+  $::env(HOLD_MARGIN_NS)
+repair_design
 detailed_placement
 check_placement -verbose
 

@@ -16,6 +16,12 @@ proc run_step {step} {
 }
 
 # Cut resistances in ohms, as sign-off's extraction sets them; the technology LEF has none.
+# Sign-off extracts once with the kit's rules and scales the capacitance per corner: 1.12 at
+# the slow corner (maximum RC), 0.88 at the fast corner (minimum RC) and 1 at the typical one, in
+# the SPEF header's capacitance unit. The ECO writes the same three files, so that its timing is
+# sign-off's: a single file read at both corners left the slow corner's capacitance 12% low, and the
+# ECO's setup figure 0.7 ns better than sign-off's (-2.44 against -3.12 ns, run 017).
+set ::corner_cap_scale {slow 1.12 typ 1 fast 0.88}
 proc extract_to {odb spef} {
   source $::env(FLOW_DIR)/scripts/load.tcl
   read_db $odb
@@ -26,6 +32,36 @@ proc extract_to {odb spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(KIT_DIR)/IHP_rcx_patterns.rules
   write_spef $spef
+  scale_spef $spef
+}
+
+# Write SPEF.CORNER for each corner, with the capacitance unit scaled; stop if the header has no
+# unit line of 1 PF to scale.
+proc scale_spef {spef} {
+  dict for {corner scale} $::corner_cap_scale {
+    set in [open $spef]
+    set out [open $spef.$corner w]
+    set scaled 0
+    while {[gets $in line] >= 0} {
+      if {!$scaled && [string match {\*C_UNIT *} $line]} {
+        if {$line ne "*C_UNIT 1 PF"} {
+          error "$spef: unexpected capacitance unit: $line"
+        }
+        set line "*C_UNIT $scale PF"
+        set scaled 1
+      }
+      puts $out $line
+      if {$scaled} {
+        fcopy $in $out
+        break
+      }
+    }
+    close $in
+    close $out
+    if {!$scaled} {
+      error "$spef: no capacitance unit in the header"
+    }
+  }
 }
 
 # Read a mode's constraints on the built tree. The shift constraints ask for no clock arrival,
@@ -42,7 +78,7 @@ proc read_extracted {spef} {
   source $::env(KIT_DIR)/setRC.tcl
   estimate_parasitics -placement
   foreach corner $::stage_corners {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $spef.$corner
   }
 }
 
@@ -165,13 +201,15 @@ set build $::env(BUILD_DIR)
 set spef_route $build/6_eco_route.spef
 set routed_cells $build/6_eco_routed_cells.txt
 set repaired_cells $build/6_eco_repaired_cells.txt
+set func_slack $build/6_eco_func_slack.txt
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "all"}]
+source $::env(FLOW_DIR)/scripts/hold.tcl
 
 switch $step {
   all {
     run_step extract_route
-    run_step shift
     run_step func
+    run_step shift
     run_step route
     run_step extract_final
     foreach mode {func shift} {
@@ -186,7 +224,7 @@ switch $step {
     extract_to $build/6_route.odb $spef_route
   }
 
-  shift {
+  func {
     # routed cells, on a copy without wires
     set ::stage_corners {slow fast}
     source $::env(FLOW_DIR)/scripts/load.tcl
@@ -196,40 +234,50 @@ switch $step {
     set cells [read_cells $routed_cells]
     drop_wires
 
+    # functional timing on the extracted wires
+    read_mode $::env(SDC_FILE)
+    read_extracted $spef_route
+    report_figures "func mode, routed and extracted"
+
+    # Take out the earlier stages' delay cells where they cost functional setup, repair slew,
+    # capacitance and fan-out, then setup at the slow corner, then hold at both corners, which
+    # keeps every delay cell off paths with less than the hold repair's setup margin.
+    set held [hold_capture_pads]
+    remove_costly_hold_cells $::env(HOLD_REMOVE_SLACK_NS)
+    report_figures "func mode without the costly delay cells"
+    repair_design
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin $::env(HOLD_SETUP_MARGIN_NS)
+    release $held
+    legalize_changed $cells
+    report_figures "func mode after repair"
+    write_func_slack $func_slack $::env(FUNC_GUARD_NS)
+    write_db $build/6_eco_func.odb
+  }
+
+  shift {
+    set ::stage_corners {slow fast}
+    source $::env(FLOW_DIR)/scripts/load.tcl
+    read_db $build/6_eco_func.odb
+    set cells [read_cells $routed_cells]
+
     # shift timing on the extracted wires
     read_mode $::env(SHIFT_SDC_FILE)
     read_extracted $spef_route
     report_figures "shift mode, routed and extracted"
 
     # Repair hold in shift, where each scan stitch is a short path between skewed branches and
-    # the tester's hold at the scan inputs counts from the clock's edge at its pin.
+    # the tester's hold at the scan inputs counts from the clock's edge at its pin; keep the
+    # delay cells off nets short of functional setup slack, then repair slew and capacitance of
+    # the nets that they load.
     set held [hold_capture_pads]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
+    tighten_tester_inputs $::env(TESTER_HOLD_MARGIN_NS)
+    repair_shift_hold $func_slack [list $::env(FUNC_GUARD_NS) $::env(HOLD_SETUP_MARGIN_NS)] $::env(HOLD_MARGIN_NS)
+    repair_design
     release $held
     legalize_changed $cells
     report_figures "shift mode after repair"
-    write_db $build/6_eco_shift.odb
-  }
-
-  func {
-    set ::stage_corners {slow fast}
-    source $::env(FLOW_DIR)/scripts/load.tcl
-    read_db $build/6_eco_shift.odb
-    set cells [read_cells $routed_cells]
-
-    # functional timing on the extracted wires
-    read_mode $::env(SDC_FILE)
-    read_extracted $spef_route
-    report_figures "func mode, routed and extracted"
-
-    # repair slew, capacitance and fan-out, then setup at the slow corner and hold at the fast
-    set held [hold_capture_pads]
-    repair_design
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
-    release $held
-    legalize_changed $cells
-    report_figures "func mode after repair"
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
     write_cells $repaired_cells
   }
 
@@ -452,7 +500,7 @@ switch $step {
     source $::env(FLOW_DIR)/scripts/load.tcl
     read_db $build/6_final.odb
     read_mode $::env(FLOW_DIR)/sdc/gomti_tcu_$mode.sdc
-    read_spef -corner $corner $build/6_final.spef
+    read_spef -corner $corner $build/6_final.spef.$corner
     report_figures "final database, $mode mode, $corner corner, extracted"
   }
 }

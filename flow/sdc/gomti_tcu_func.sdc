@@ -29,6 +29,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# clock edges (specification, Clocks: clock tree targets)
+# Every pin of every clock tree, pads and test muxes included, switches within 0.6 ns at
+# every corner: the kit's input pad gives about 0.55 ns at the slow corner into the root
+# buffer, and the rest of the tree is built to stay under it.
+set_max_transition -clock_path 0.6 [all_clocks]
+
 # Hold the test pins low: in operation both are tied low on the board.
 set_case_analysis 0 [get_ports test_mode]
 # Hold scan enable low with test_mode, for the same reason.
