@@ -255,6 +255,58 @@ CAN, FlexRay, ``trig_in``, ``stop_in`` and ``sync_in`` are asynchronous and pass
 two-flop synchronizers. RMII events cross into ``clk`` through a Gray-pointer FIFO, and
 SPI transfers through a toggle handshake with held data.
 
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+The tree of ``clk`` is built to these targets, each at the slow corner unless the row says
+otherwise, on the final layout with sign-off's parasitics. The layout-figures check measures
+the skews and the clock-slew check every tree pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Why
+   * - Skew of ``clk`` in ``func``: latest less earliest clock arrival over every register that
+       ``clk`` reaches, clock-gated ones included
+     - 0.8 ns
+     - 9% of the 8.695 ns cycle, so that skew and the 0.25 ns setup uncertainty together take
+       at most 12% of any setup path's cycle. A direct path between the earliest and the latest
+       register then needs at most 0.35 ns of delay beyond a register's 0.47 ns clock-to-output
+       at this corner, about half a delay cell, so hold is met on logic rather than on delay
+       cells (run 017, with 1.58 ns of skew, carried 2,335 of them after the tree).
+   * - Skew of ``clk`` in ``shift``: the same, with the RMII and SPI branches on ``clk``
+       through the test muxes
+     - 1.0 ns
+     - Shift runs at 40 ns, so only hold counts; each test mux takes the tap of ``clk``
+       whose arrival best matches the registers' mean less the branch's own latency, which a
+       placed estimate meets within about 0.2 ns.
+   * - SRAM clock pins, ahead of the balanced register leaves of ``clk``
+     - 0.6 ns
+     - The macros check their inputs 0.86 to 0.94 ns after the clock edge (setup) and hold them
+       1.05 ns after it at this corner (0.41 ns at the fast corner). 1.05 ns less a register's
+       0.47 ns clock-to-output is 0.58 ns, so a register at the macro's pins meets the hold
+       without delay cells, while the read data, 6.48 ns after the macro's clock edge, gains
+       the same 0.6 ns.
+   * - Transition at every pin of every clock tree, pads and test muxes included, at every
+       corner
+     - 0.6 ns
+     - The kit's input pad gives about 0.55 ns at the slow corner into the tree's root buffer
+       (run 017); the tree stays below it. Both SDCs set it with ``set_max_transition
+       -clock_path``.
+   * - Register clock pin transition at the typical corner, and port registers within 300 ps
+       of the mean arrival
+     - 150 ps, 300 ps
+     - The specification's limits, judged by sign-off's clocks check.
+
+The tree builder balances the register tree of ``clk`` against the clock gates' subtrees
+only coarsely, and its H-tree wires detour round the SRAMs, which the placed estimate does not
+show. After the tree is built, the flow therefore times it on global routes and delays each
+branch whose latest register is early, as high in the tree as its latest register allows,
+toward the 90th percentile of all leaves' arrival, in two rounds. Later leaves stay as they
+are.
+
 Resets
 ------
 
