@@ -403,6 +403,13 @@ the pad's tables reach 30 pF. No output cell of the kit is rated for 10 pF, so e
 output pad's pad pin is listed as a macro pin with its reason and held to the tables'
 range, and the 4.1 ns slow-corner pad delay stays in every output budget.
 
+Board loads are given per port. The capture port (``cap_data``, ``cap_valid``,
+``cap_last``), ``cap_clk`` and ``trig_out`` drive 10 pF each. ``spi_miso`` is rated for
+9.5 pF of board load: the kit's tri-state pad is characterised to 10 pF at its pad pin, and
+the bond pad over it adds 0.35 pF, so 9.5 pF is what the board may add, shared by every part
+on the MISO line and its trace. Both SDCs load each port with its own figure, and the
+integration notes say how many parts can share one line within it.
+
 Floorplan
 ---------
 
