@@ -205,7 +205,7 @@ corner.
 
 ``spi_miso`` is driven only while ``spi_cs_n`` is low and ``rst_n`` is high, and is high
 impedance otherwise, so that several parts can share one bus. It is rated for 9.5 pF of
-board load. The tri-state pad is characterised to 10 pF at its pad pin, and the chip's own
+board load (Gomti-TCU specification, Pads). The tri-state pad is characterised to 10 pF at its pad pin, and the chip's own
 bond pad and pad wire add 0.35 pF (sign-off of run 017 measured 10.35 pF at the pad pin
 with 10 pF of board).
 
