@@ -143,8 +143,9 @@ The own check ``tm2-spacing`` on the new grid:
    tm2_spacing: 0 places under 5 um beside a wide line over more than 50 um
    tm2_spacing: PASS
 
-Denser TopMetal1 stripes would cut the local drops too, but each one brings a via stack
-through Metal2 to Metal5 at every rail and takes tracks there, so that was left out. The
+Denser TopMetal1 stripes would cut the local drops too, and so would a short VSS strap
+beside each macro's halo at the rail ends. Each brings a via stack through Metal2 to Metal5
+at every rail and takes tracks there for 0.3 to 0.6 mV, so both were left out. The
 clustered clock buffers belong to the clock tree stage, which can spread them or place
 them under a stripe.
 
