@@ -94,7 +94,7 @@ lowers the worst VDD drop by 0.26 mV, and of TopMetal1 by 0.32 mV.
 
 The west and east pads fed the core mesh through few stripes. pdngen carried only 8 of the
 34 VDD TopMetal2 stripes (20 of 34 for VSS) on to the west and east ring sides and stopped
-the others at the outermost TopMetal1 stripes, 17 to 72 um short of their ring side. Current
+the others at the outermost TopMetal1 stripes, 17 to 62 um short of their ring side. Current
 from those pads had to run along the ring to the north and south sides first.
 
 The deepest points are local. The worst VDD pin lies on the Metal1 rail of the first row
