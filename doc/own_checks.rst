@@ -38,11 +38,12 @@ Checks
        fails if no word leaves the capture port.
      - RTL, final netlist
    * - ``clock-slew``, ``clock_slew.sh``
-     - Where an SDC sets ``set_max_transition -clock_path``, reads the slew at every pin
-       that a limited clock reaches (buffers, gates, muxes and register clock pins) in each
-       mode at each corner, and fails where one is over. Otherwise it reports that the
-       check does not apply.
-     - Final database with parasitics
+     - Reads the rising and falling slew at every pin of every clock tree in each mode at
+       each corner, one session each, and holds it to the clock-path limit that the mode's
+       SDC sets (``set_max_transition -clock_path``). It fails where a pin is over, where a
+       clock has no such limit, and where a session does not finish or measures no pin. It
+       prints the ten slowest pins of each session.
+     - Final database with parasitics, both SDCs
    * - ``tm2-spacing``, ``tm2_spacing.sh``
      - TM2.bR of the kit: 5 um between TopMetal2 lines where one is wider than 5 um and they
        run side by side for more than 50 um, in straps, rings, pads and macros alike.
@@ -55,10 +56,12 @@ Checks
        the two clock trees and pads. Early and late arrivals carry the SDC's 5% derates.
      - Final database with parasitics
    * - ``layout-figures``, ``layout_figures.sh``
-     - Utilization of the core by cells and macros, and at each corner the least, largest
-       and mean latency and the skew at the register clock pins of each clock, without
-       derates. A register counts for a clock only where that clock alone reaches it.
-     - Final database with parasitics
+     - Utilization of the core by cells and macros. In each mode at each corner, the least,
+       largest and mean latency and the skew at the register clock pins of each clock, and
+       the latency at the SRAM clock pins, without derates. A register counts for a clock
+       only where that clock alone reaches it. It fails where the ``clk`` skew at the slow
+       corner is over the mode's target, and prints the ``clk`` latency of each branch there.
+     - Final database with parasitics, both SDCs, the skew targets
    * - ``ir-maps``, ``ir_maps.sh``
      - Draws a heat map of each rail (``doc/images/ir_VDD.png``, ``ir_VSS.png``), gives
        the worst drop against 1.6% of 1.2 V (2% at 1.25 times the power), and names the
@@ -89,9 +92,43 @@ gives each register output 10 ps in a build copy of the kit's cell models, so th
 register behind a longer zero-delay clock path does not take the new value of the register
 in front of it.
 
-The SDCs in ``flow/sdc/`` set no clock-path slew limit, in either mode, so
-``clock-slew`` reports "not applicable: the SDC sets no clock-path slew limit" and passes.
-Clock-pin slew is then judged by ``signoff`` alone (150 ps at the typical corner).
+A clock tree in ``clock-slew`` runs from an input pad's core pin (``p2c``) through the
+buffers, inverters, clock gates and test clock muxes to the register, lockup latch and SRAM
+clock pins, and to the core pin (``c2p``) of the ``cap_clk`` pad. The tree builder's dummy
+loads and the antenna diodes on clock nets are counted too. The ports, bond pads and outer
+pad pins are left out, because they carry the board's edges: the SDC's driving cell at the
+clock inputs, and at ``cap_clk`` the 10 pF board load, which sign-off holds to the pad's
+tables as a macro pin. The divided clocks are defined on the buffers after the divider
+registers, so the timer sees no clock from a divider register's clock pin to its buffer.
+The check follows that path by structure and holds it to the divided clock's limit.
+
+Each clock's limit is taken from the ``set_max_transition`` commands as the timer reads the
+SDC, so a limit on one clock or on one edge applies as written. A clock without a
+clock-path limit fails the check, so the check cannot pass on constraints that have lost
+their limit. Each session reads sign-off's extraction of its corner
+(``parasitics/CORNER.spef``). A line of the extraction that matches nothing in the layout
+fails the session, since the pins of that net would be timed without their wire. Sign-off
+renames the tree builder's escaped names (``clknet_0_u_reg_file\/sync_time_clk``) before it
+extracts, so ``clock-slew`` and ``layout-figures`` rename them the same way when they read
+a flow database such as ``build/gomti_tcu/6_final.odb``.
+
+``layout-figures`` holds the ``clk`` skew at the slow corner to ``CLK_SKEW_TARGET_FUNC_NS``
+in ``func`` and ``CLK_SKEW_TARGET_SHIFT_NS`` in ``shift``. The make rule sets them to the
+0.8 ns and 1.0 ns of the specification (Clock tree targets), and the script fails without
+them. The skew is the spread of latency over every register that ``clk`` reaches in the
+mode, clock-gated registers and lockup latches included. In ``shift`` the test clock muxes
+put ``clk`` on the RMII, SPI and capture output registers as well, so those count there. A
+falling-edge register or latch takes its latency from the falling edge. The SRAM clock
+pins, the BIST clock pins among them, are kept out of the skew, because the tree taps them
+ahead of the registers on purpose. Their mean is given against the registers' mean instead.
+At the slow corner the check prints the least, mean and largest latency of each branch
+(plain, behind a clock gate, the SRAMs, and behind each test clock mux, named by its
+wrapper) and the five earliest and five latest registers, so you can see which branch sets
+the skew.
+
+Both scripts read ``flow/sdc/gomti_tcu_func.sdc`` and ``gomti_tcu_shift.sdc``. You can
+point them at other constraints with ``OWN_SDC_FUNC`` and ``OWN_SDC_SHIFT``, for example a
+copy with a trial limit.
 
 Faults
 ------
@@ -114,9 +151,12 @@ Each check was run once on a damaged copy, and failed.
        loses its reset and clear
      - ``cap_last`` unknown from the first record at 94 us, 40 unknown samples; FAIL
    * - ``clock-slew``
-     - A limit of 0.5 ns on ``clk`` appended to the functional SDC, on the placed database
-       without a clock tree
-     - 9,695 of 9,697 clock pins over, worst 97 ns at the filter RAM's clock; FAIL
+     - ``tests/faults/clock_buffer_weak.tcl``: the buffer of the widest clock net, the
+       gated clock of an RMII FIFO entry (1,063 um of half perimeter), becomes
+       ``sg13g2_buf_1`` in a copy of run 017's final database. The SDC copies limit every
+       clock to 0.7 ns, which the undamaged database meets
+     - 1.826 ns at the net's loads at slow and 1.097 ns at typical, six pins over at each in
+       both modes; FAIL. Before the SDCs set their limit, every session failed for want of one
    * - ``tm2-spacing``
      - ``tests/faults/tm2_close_strap.tcl``: a 6 um VSS strap 3 um below a VDD stripe over
        100 um
@@ -134,6 +174,11 @@ Each check was run once on a damaged copy, and failed.
    * - ``layout-figures``
      - A database cut short
      - Not read; FAIL
+   * - ``layout-figures``
+     - The damaged database of ``clock-slew``, with both skew targets at 2.2 ns, which the
+       undamaged database meets
+     - ``shift`` skew 3.057 ns at slow, the FIFO entry's registers 5.50 ns late behind
+       ``u_mux_rmii``; FAIL
    * - ``ir-maps``
      - ``tests/faults/ir_hot_instance.sh``: one core instance 30 mV below the supply
      - VDD 34.09 mV (2.84%); FAIL
@@ -143,7 +188,8 @@ Latest results
 
 The checks ran at the end of ``make signoff`` on run 017, the whole sign-off of the frozen RTL,
 on its final netlist, database with the sign-off run's extracted parasitics, GDS and DEF. All
-passed.
+passed. ``clock-slew`` and ``layout-figures`` have since been rewritten, and their rows give
+the new scripts on the same database and parasitics, run on their own.
 
 .. list-table::
    :header-rows: 1
@@ -163,8 +209,11 @@ passed.
      - final netlist
      - PASS: the same run on the kit's cell models, no unknown output
    * - ``clock-slew``
-     - SDCs
-     - PASS: not applicable, no clock-path slew limit
+     - final database, extracted
+     - FAIL at one pin against the SDCs' 0.6 ns: ``u_pad_spi_sclk/p2c`` 0.650 ns in
+       ``func`` at slow. The next is ``u_pad_clk/p2c`` at 0.554 ns (slow, both modes). The
+       slowest edges are 0.383 ns at typical (the same SPI pad pin) and 0.320 ns at fast
+       (a leaf buffer's input)
    * - ``tm2-spacing``
      - final GDS
      - PASS: 216 TopMetal2 shapes wider than 5 um, pad straps included, no place under 5 um
@@ -175,8 +224,10 @@ passed.
        after ``cap_clk`` rises, 1.76 to 1.93 ns later than half a cycle
    * - ``layout-figures``
      - final database, extracted
-     - PASS: utilization 62.8%, 80,408 cells; ``clk`` latency 2.80 to 4.91 ns (slow),
-       1.75 to 3.16 ns (typical), 1.16 to 2.15 ns (fast), skew 2.11, 1.41 and 0.99 ns
+     - FAIL against 0.8 ns (``func``) and 1.0 ns (``shift``): utilization 62.8%, 80,408
+       cells; ``clk`` skew at slow 2.112 ns over 9,257 registers in ``func`` and 2.121 ns
+       over 9,725 in ``shift``, 1.407 and 1.431 ns at typical, 0.993 and 1.023 ns at fast.
+       The SRAM clock pins' mean is 0.26 ns after the registers' mean at slow
    * - ``ir-maps``
      - ``ir/`` of the sign-off run
      - PASS: VDD 2.15 mV (0.18%), VSS 1.74 mV (0.15%); hottest VDD instances east of the
@@ -186,6 +237,53 @@ passed.
      - final DEF
      - PASS: every signal and clock wire on Metal1 to Metal5, 50 ports on bond pads
 
-The ``clk`` skew of 2.11 ns at the slow corner is over the whole tree, the gated and test-mux
-branches included; sign-off judges only the registers on port paths, where it passes but for
-one register in shift.
+The ``clk`` latency of run 017 at the slow corner is given by branch below, in ns. The
+plain, gated and SRAM branches are the same in both modes, and the test clock mux branches
+carry ``clk`` in ``shift`` only. The SRAM row counts the 11 functional and 11 BIST clock
+pins, which are not in the skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Pins
+     - Least
+     - Mean
+     - Largest
+   * - plain
+     - 3,317
+     - 3.209
+     - 3.578
+     - 4.914
+   * - clock-gated
+     - 5,940
+     - 2.802
+     - 3.319
+     - 4.210
+   * - SRAM
+     - 22
+     - 3.256
+     - 3.670
+     - 4.171
+   * - ``u_mux_cap_fall``
+     - 20
+     - 3.492
+     - 3.538
+     - 3.607
+   * - ``u_mux_rmii``
+     - 357
+     - 3.136
+     - 3.567
+     - 4.745
+   * - ``u_mux_spi``
+     - 91
+     - 2.793
+     - 3.090
+     - 4.473
+
+A few registers set both ends. The earliest pins are the gated lane registers of ring
+controller 0 (2.80 ns), and in ``shift`` the SPI slave's registers (2.79 ns). The latest is
+the divider's falling-edge register ``u_clock_divider/resampled`` (4.91 ns), followed by
+lockup latches (4.75 ns behind ``u_mux_rmii`` in ``shift``, 4.57 ns plain) and, from
+4.31 ns down, ordinary registers. Sign-off judges the skew only at the registers on port
+paths, where it passes but for the divider register in ``shift``.

@@ -79,3 +79,54 @@ IR maps, with one core instance 30 mV below the supply in a copy of a voltage fi
 
 The same checks pass on the undamaged inputs. The IR maps were not run on a sign-off run's
 drop, since none exists yet.
+
+Clock slew, rewritten to measure every clock tree pin against the SDC's limit, with the
+buffer of the widest clock net swapped for ``sg13g2_buf_1``
+(``tests/faults/clock_buffer_weak.tcl``) in a copy of run 017's final database. It was read
+with sign-off's parasitics of run 017 and with SDC copies that limit every clock to 0.7 ns.
+The undamaged database passes against the same copies in all six sessions, slowest
+0.650 ns at ``u_pad_spi_sclk/p2c`` (``func``, slow).
+
+.. code-block:: text
+
+   FAULT_IN=build/gomti_tcu/6_final_run017.odb FAULT_OUT=build/h_clk/clock_buffer_weak.odb \
+     openroad -no_init -exit tests/faults/clock_buffer_weak.tcl
+   OWN_SDC_FUNC=build/h_clk/gomti_tcu_func_limit07.sdc OWN_SDC_SHIFT=build/h_clk/gomti_tcu_shift_limit07.sdc \
+     bash scripts/clock_slew.sh build/h_clk/clock_buffer_weak.odb build/signoff/full/parasitics build/h_clk/slew_bad_07
+
+   clkbuf_1_1_1_u_rmii_rx\[1\]\/u_fifo\/g_entry\[5\].entry_clk (sg13g2_buf_8, net 1063 um in half perimeter) swapped for sg13g2_buf_1
+   clock_slew: func slow_1p08V_125C: 1.826 ns rising at u_rmii_rx[1]/u_fifo/clkbuf_split15038/A (sg13g2_buf_8, rmii_ref_clk), limit 0.700 ns
+   clock_slew:   func slow_1p08V_125C: 20018 clock tree pins (8 pad pins on the board side left out), worst 1.826 ns at u_rmii_rx[1]/u_fifo/clkbuf_split15038/A, 6 over
+   clock_slew:   func typ_1p20V_25C: 20018 clock tree pins (8 pad pins on the board side left out), worst 1.097 ns at u_rmii_rx[1]/u_fifo/clkbuf_split15038/A, 6 over
+   clock_slew:   shift slow_1p08V_125C: 20005 clock tree pins (4 pad pins on the board side left out), worst 1.826 ns at u_rmii_rx[1]/u_fifo/clkbuf_split15038/A, 6 over
+   clock_slew: a pin over its limit, a clock without a limit, or a session that did not finish: func/slow_1p08V_125C func/typ_1p20V_25C shift/slow_1p08V_125C shift/typ_1p20V_25C
+   clock_slew: FAIL
+
+On the undamaged database the same script failed on the SDCs as they stood before they set
+a clock-path limit (commit 9170065), in every session, and on a database cut short:
+
+.. code-block:: text
+
+   clock_slew: func slow_1p08V_125C: clk has no clock-path slew limit in the SDC
+   clock_slew: a pin over its limit, a clock without a limit, or a session that did not finish: func/slow_1p08V_125C func/typ_1p20V_25C func/fast_1p32V_m40C shift/slow_1p08V_125C shift/typ_1p20V_25C shift/fast_1p32V_m40C
+   clock_slew: FAIL
+
+   [ERROR ORD-0054] odb file build/own_checks/faults/cut_short.odb is invalid: basic_ios::clear: iostream error
+   clock_slew: func slow_1p08V_125C: the session measured nothing (exit 139, build/h_clk/slew_cut/func_slow_1p08V_125C.log)
+   clock_slew: FAIL
+
+Layout figures with the ``clk`` skew target, on the same damaged database, with both targets
+at 2.2 ns. The undamaged database meets them (2.112 ns in ``func``, 2.121 ns in ``shift`` at
+slow). The weak buffer feeds an RMII FIFO entry, which takes ``clk`` through ``u_mux_rmii``
+in ``shift`` only, so ``func`` still passes.
+
+.. code-block:: text
+
+   CLK_SKEW_TARGET_FUNC_NS=2.2 CLK_SKEW_TARGET_SHIFT_NS=2.2 \
+     bash scripts/layout_figures.sh build/h_clk/clock_buffer_weak.odb build/signoff/full/parasitics build/h_clk/figures_bad_22
+
+   layout_figures: shift slow_1p08V_125C: clk branch test mux u_mux_rmii          357 pins, arrival min 3.136, mean 3.592, max 5.850 ns
+   layout_figures: shift slow_1p08V_125C: clk latest 5.500 ns at u_rmii_rx[1]/u_fifo/g_entry[5].value[7]$_DFF_P_/CLK (test mux u_mux_rmii)
+   layout_figures:   func slow_1p08V_125C: clk skew 2.112 ns over 9257 registers, target 2.200 ns, met
+   layout_figures:   shift slow_1p08V_125C: clk skew 3.057 ns over 9725 registers, target 2.200 ns, over
+   layout_figures: FAIL

@@ -35,7 +35,7 @@ four-state-netlist:
 	@mkdir -p $(OWN_DIR)
 	set -o pipefail; bash scripts/four_state.sh $(OWN_SIGNOFF_OUT)/layout/final.v $(OWN_DIR)/four_state_netlist 2>&1 | tee $(OWN_DIR)/four_state_netlist.log
 
-# clock tree slew where the SDC limits it
+# clock tree slew against the SDC's clock-path limit, each mode at each corner
 clock-slew:
 	@mkdir -p $(OWN_DIR)
 	set -o pipefail; bash scripts/clock_slew.sh $(OWN_SIGNOFF_OUT)/layout/final.odb $(OWN_SIGNOFF_OUT)/parasitics $(OWN_DIR)/clock_slew 2>&1 | tee $(OWN_DIR)/clock_slew.log
@@ -51,9 +51,13 @@ capture-phase:
 	set -o pipefail; bash scripts/capture_phase.sh $(OWN_SIGNOFF_OUT)/layout/final.odb $(OWN_SIGNOFF_OUT)/parasitics $(OWN_DIR)/capture_phase 2>&1 | tee $(OWN_DIR)/capture_phase.log
 
 # utilization, clock latency and skew
+# clk skew targets at the slow corner (specification, Clocks: clock tree targets)
+CLK_SKEW_TARGET_FUNC_NS ?= 0.8
+CLK_SKEW_TARGET_SHIFT_NS ?= 1.0
 layout-figures:
 	@mkdir -p $(OWN_DIR)
-	set -o pipefail; bash scripts/layout_figures.sh $(OWN_SIGNOFF_OUT)/layout/final.odb $(OWN_SIGNOFF_OUT)/parasitics $(OWN_DIR)/layout_figures 2>&1 | tee $(OWN_DIR)/layout_figures.log
+	set -o pipefail; CLK_SKEW_TARGET_FUNC_NS=$(CLK_SKEW_TARGET_FUNC_NS) CLK_SKEW_TARGET_SHIFT_NS=$(CLK_SKEW_TARGET_SHIFT_NS) \
+	  bash scripts/layout_figures.sh $(OWN_SIGNOFF_OUT)/layout/final.odb $(OWN_SIGNOFF_OUT)/parasitics $(OWN_DIR)/layout_figures 2>&1 | tee $(OWN_DIR)/layout_figures.log
 
 # IR drop maps into doc/images
 ir-maps:
