@@ -25,6 +25,7 @@ module capture_receiver (
   bit reset_held = 1'b0;
   bit reset_ended = 1'b0;
   realtime idle_times[$];
+  realtime word_times[$];
   capture_record history[$];
   longint word_count;
   longint phase_checks;
@@ -55,6 +56,7 @@ module capture_receiver (
       // collect the 16-bit word
       word[16 * part +: 16] = cap_data;
       word_count++;
+      word_times.push_back($realtime);
       if (part == 3) begin
         record.words.push_back(word);
         part = 0;
@@ -138,6 +140,17 @@ module capture_receiver (
     longint count = 0;
     foreach (idle_times[index]) begin
       if (idle_times[index] >= start_time && idle_times[index] <= end_time) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // count cap_clk cycles with a word in [start_time, end_time]
+  function automatic longint word_cycles_between(realtime start_time, realtime end_time);
+    longint count = 0;
+    foreach (word_times[index]) begin
+      if (word_times[index] >= start_time && word_times[index] <= end_time) begin
         count++;
       end
     end

@@ -18,6 +18,7 @@ package gomti_scoreboard;
     string label;
     capture_record records[$];
     model_frame record_frame[$];
+    bus_frame sent[$];
     int failures;
     int kept_count;
     int drop_count;
@@ -69,10 +70,12 @@ package gomti_scoreboard;
       return result;
     endfunction
 
-    // take every frame that has left the wire
+    // take every frame that has left the wire, and keep it as sent
     function void take_sent();
       while (sent_log.size() > 0) begin
-        model.add_frame(convert(sent_log.pop_front()));
+        bus_frame frame = sent_log.pop_front();
+        sent.push_back(frame);
+        model.add_frame(convert(frame));
       end
     endfunction
 

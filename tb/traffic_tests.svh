@@ -6,12 +6,36 @@
   localparam int SHAPE_SHORTEST = 0;
   localparam int SHAPE_MIXED = 1;
   localparam int SHAPE_LONG = 2;
+  localparam int SHAPE_FULL_RATE = 3;
 
   // CAN bit times of the traffic runs in clk cycles, the shortest supported
   localparam int TRAFFIC_NOMINAL = 16;
 
   // cycles from a CAN frame's end on the wire to trig_in in the full_rings run
   localparam int TAIL_PHASE = 3;
+
+  // Shortest frame with its gap, in bits, at which each bus carries the most frames. A
+  // classic base CAN frame without data has 44 bits through its end of frame, the stuff
+  // bit that its dominant RTR, IDE, r0 and DLC bits force, and 3 bits of intermission. A
+  // FlexRay frame without payload has a 3-bit TSS, the FSS, eight header and trailer
+  // bytes of 10 bits with their BSS, the 2-bit FES and the 11-bit channel idle delimiter.
+  // A 64-byte Ethernet frame has 8 bytes of preamble and SFD and a 12-byte gap.
+  localparam int CAN_SHORTEST_BITS = 48;
+  localparam int FLEXRAY_SHORTEST_BITS = 97;
+  localparam int ETHERNET_SHORTEST_BITS = 672;
+  localparam real ETHERNET_BIT = 10.0;
+
+  // Bus load that the workload window must reach on every channel, as a share of the bus
+  // maximum. The CAN model adds one clk cycle to each frame (0.13% at 16 cycles a bit),
+  // and the count is exact otherwise. A CAN or FlexRay frame one bit too long, or an
+  // Ethernet frame one byte too long, falls below 99%.
+  localparam real WORKLOAD_LOAD_MIN = 0.99;
+
+  // bus timing of the workload run: TSS and gaps at their minimum, less the bit or
+  // reference clock cycle that the FlexRay and RMII models wait before a queued frame
+  localparam int WORKLOAD_TSS_BITS = 3;
+  localparam int WORKLOAD_FLEXRAY_GAP = 10;
+  localparam int WORKLOAD_ETHERNET_GAP = 47;
 
   // traffic run state
   scoreboard board;
@@ -23,7 +47,8 @@
   task automatic run_traffic_test(input string name, output bit found);
     found = 1'b1;
     case (name)
-      "workload": test_workload();
+      "workload": test_workload(1'b1);
+      "workload_lockstep": test_workload(1'b0);
       "merge_order": test_merge_order();
       "cut_frames": test_cut_frames();
       "full_rings": test_full_rings();
@@ -197,6 +222,41 @@
     return new_ethernet_frame(channel, 64, 16'($urandom));
   endfunction
 
+  // stuff bits of a classic base CAN frame from its SOF through its CRC
+  function automatic int can_stuff_count(input bus_frame frame);
+    bit [33:0] stuffed = {1'b0, frame.id[10:0], frame.rtr, 2'b00, frame.dlc, can_classic_crc(frame)};
+    bit level = 1'b1;
+    int run = 0;
+    int count = 0;
+    for (int index = 33; index >= 0; index--) begin
+      if (stuffed[index] == level) begin
+        run++;
+      end else begin
+        level = stuffed[index];
+        run = 1;
+      end
+      if (run == 5) begin
+        count++;
+        level = !level;
+        run = 1;
+      end
+    end
+    return count;
+  endfunction
+
+  // Frame of the fewest bits on its bus. A CAN frame without data takes a random
+  // identifier among those that need only the one forced stuff bit (676 of 2,048).
+  function automatic bus_frame full_rate_frame(input int channel);
+    bus_frame frame;
+    if (channel >= CAN_CHANNELS) begin
+      return shortest_frame(channel);
+    end
+    do begin
+      frame = new_can_frame(channel, 29'($urandom), 1'b0, 1'b0, 1'b0, 4'd0);
+    end while (can_stuff_count(frame) > 1);
+    return frame;
+  endfunction
+
   // frame of random size and format
   function automatic bus_frame mixed_frame(input int channel);
     bit ide = 1'($urandom);
@@ -223,6 +283,7 @@
   function automatic bus_frame feed_frame(input int channel);
     case (feed_shape[channel])
       SHAPE_MIXED: return mixed_frame(channel);
+      SHAPE_FULL_RATE: return full_rate_frame(channel);
       SHAPE_LONG: begin
         if (channel >= ETHERNET_0) begin
           return new_ethernet_frame(channel, 128, 16'($urandom));
@@ -298,18 +359,34 @@
 
   // Power virus: every bus at full load with shortest frames, every filter hit, a
   // trigger on full rings, and the port streaming through the drain of the backlog.
-  task automatic test_workload();
+  // The CAN channels start an eighth of a frame apart. Their frames are all of one
+  // length, so the offsets hold, and their headers reach the one filter engine in turn.
+  // Started together (workload_lockstep), eight CAN searches and Ethernet port 0's are
+  // served ahead of port 1's, whose verdict then comes after its next frame has started.
+  task automatic test_workload(input bit stagger);
+    string name = stagger ? "workload" : "workload_lockstep";
     realtime drain_start;
     realtime drain_end;
     longint idle;
-    traffic_begin("workload", 12'hFFF, TRAFFIC_NOMINAL);
+    traffic_begin(name, 12'hFFF, TRAFFIC_NOMINAL);
+    flexray_tss_bits = WORKLOAD_TSS_BITS;
+    idle_gap[FLEXRAY_A] = WORKLOAD_FLEXRAY_GAP;
+    idle_gap[FLEXRAY_B] = WORKLOAD_FLEXRAY_GAP;
+    idle_gap[ETHERNET_0] = WORKLOAD_ETHERNET_GAP;
+    idle_gap[ETHERNET_1] = WORKLOAD_ETHERNET_GAP;
     traffic_command(CMD_ARM);
-    feed_start(12'hFFF, SHAPE_SHORTEST);
+    feed_start(12'hF00, SHAPE_FULL_RATE);
+    for (int channel = 0; channel < CAN_CHANNELS; channel++) begin
+      feed_start(12'(1) << channel, SHAPE_FULL_RATE);
+      if (stagger) begin
+        wait_cycles(CAN_SHORTEST_BITS * TRAFFIC_NOMINAL / CAN_CHANNELS);
+      end
+    end
 
-    // fill every ring past its size; FlexRay fills last, at 2 words in 99 bits
+    // fill every ring past its size; FlexRay fills last, at 2 words in 97 bits
     wait_frames(FLEXRAY_B, 136);
     traffic_command(CMD_TRIGGER);
-    traffic_trigger_time("workload");
+    traffic_trigger_time(name);
 
     // keep the load on until well after the backlog has drained
     wait_cycles(50000);
@@ -329,6 +406,109 @@
     $display("FIGURE drain_end_ns %0.0f", drain_end);
     if (idle != 0) begin
       check_fail($sformatf("workload: %0d idle cap_clk cycles during the drain", idle));
+    end
+    workload_window(drain_start, drain_end);
+  endtask
+
+  // most frames a channel's bus carries in a time, at its bit rate
+  function automatic real bus_maximum(input int channel, input real span_ns);
+    if (channel < CAN_CHANNELS) begin
+      return span_ns / (CAN_SHORTEST_BITS * can_nominal_cycles[channel] * clk_period);
+    end
+    if (channel < ETHERNET_0) begin
+      return span_ns / (FLEXRAY_SHORTEST_BITS * flexray_bit[channel - FLEXRAY_A]);
+    end
+    return span_ns / (ETHERNET_SHORTEST_BITS * ETHERNET_BIT);
+  endfunction
+
+  // Hold the power window to the power-virus case: each bus's frame rate against its
+  // maximum, every frame that ended in the window accepted by the filter, and the port
+  // busy in every cap_clk cycle. Frames in the window count by their starts, each frame
+  // by the part of its start-to-start period inside the window. The filter's hits count
+  // at the port: a frame left a record, or is one of the drops that the next record of
+  // its channel counts; a shortfall in that count is taken as a miss inside the window.
+  task automatic workload_window(input realtime window_start, input realtime window_end);
+    real span_ns = window_end - window_start;
+    int ended_total = 0;
+    int hit_total = 0;
+    longint busy;
+    longint idle;
+    note($sformatf("workload window: %0.0f to %0.0f ns (%0.1f us)", window_start, window_end,
+                   span_ns / 1000.0));
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      bus_frame list[$];
+      real frames_in = 0.0;
+      real most = bus_maximum(channel, span_ns);
+      int ended = 0;
+      int hits = 0;
+      int run = 0;
+      int run_inside = 0;
+      foreach (board.sent[index]) begin
+        if (board.sent[index].channel == channel) begin
+          list = {list, board.sent[index]};
+        end
+      end
+
+      // frames started in the window
+      if (list.size() < 2 || list[0].sof_time > window_start ||
+          list[list.size() - 1].sof_time < window_end) begin
+        check_fail($sformatf("workload window: channel %0d has no frames on both sides of the window",
+                             channel));
+        continue;
+      end
+      for (int index = 0; index + 1 < list.size(); index++) begin
+        realtime period = list[index + 1].sof_time - list[index].sof_time;
+        realtime from_time = (list[index].sof_time > window_start) ? list[index].sof_time : window_start;
+        realtime to_time = (list[index + 1].sof_time < window_end) ? list[index + 1].sof_time : window_end;
+        if (to_time > from_time) begin
+          frames_in += (to_time - from_time) / period;
+        end
+      end
+
+      // frames ended in the window that the filter accepted
+      foreach (list[index]) begin
+        bit in_window = list[index].eof_time >= window_start && list[index].eof_time <= window_end;
+        int record = board.record_of(list[index]);
+        ended += int'(in_window);
+        if (record < 0) begin
+          run++;
+          run_inside += int'(in_window);
+        end else begin
+          int missed = run - int'(board.records[record].words[1][63:48]);
+          if (missed > run_inside) begin
+            missed = run_inside;
+          end
+          hits += int'(in_window) + run_inside - ((missed > 0) ? missed : 0);
+          run = 0;
+          run_inside = 0;
+        end
+      end
+      ended_total += ended;
+      hit_total += hits;
+
+      note($sformatf("workload window: channel %0d %s %0.2f of at most %0.2f frames (%0.1f%%), %0.1f kframes/s, filter hits %0d of %0d",
+                     channel, (channel < CAN_CHANNELS) ? "CAN" : (channel < ETHERNET_0) ? "FlexRay" : "RMII",
+                     frames_in, most, 100.0 * frames_in / most, frames_in / span_ns * 1.0e6, hits, ended));
+      if (frames_in < WORKLOAD_LOAD_MIN * most) begin
+        check_fail($sformatf("workload window: channel %0d at %0.1f%% of its bus maximum, below %0.0f%%",
+                             channel, 100.0 * frames_in / most, 100.0 * WORKLOAD_LOAD_MIN));
+      end
+      if (hits != ended || ended == 0) begin
+        check_fail($sformatf("workload window: channel %0d filter hits %0d of %0d ended frames",
+                             channel, hits, ended));
+      end
+    end
+
+    // capture port
+    busy = u_capture.word_cycles_between(window_start, window_end);
+    idle = u_capture.idle_cycles_between(window_start, window_end);
+    note($sformatf("workload window: filter hits %0d of %0d frames (%0.1f%%), capture port busy %0d of %0d cap_clk cycles (%0.1f%%)",
+                   hit_total, ended_total, 100.0 * hit_total / ((ended_total > 0) ? ended_total : 1),
+                   busy, busy + idle, 100.0 * busy / ((busy + idle > 0) ? busy + idle : 1)));
+    if (busy == 0 || idle != 0) begin
+      check_fail($sformatf("workload window: capture port busy %0d of %0d cap_clk cycles", busy,
+                           busy + idle));
     end
   endtask
 
