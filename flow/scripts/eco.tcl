@@ -92,20 +92,66 @@ proc report_figures {label} {
     [sta::max_capacitance_violation_count], fan-out violations [sta::max_fanout_violation_count]"
 }
 
-# Hold the capture port's pad paths, which one session with both corners misjudges.
-proc hold_capture_pads {} {
+# Hold the capture port's pad paths, which one session with both corners misjudges: the
+# forwarded clock's latency mixes the corners. Sign-off and the capture-phase check judge them one
+# corner a session. The func session leaves them untimed, since the resizer's hold repair otherwise
+# tries to buffer the held pad drivers and stops (RSZ-3009 on run 017's routed database with the
+# slow corner's capacitance scaled), and keeps the pad nets and drivers as they are.
+proc hold_capture_pads {{untimed 0}} {
   set held {}
+  set ports {}
   foreach port [[ord::get_db_block] getBTerms] {
     if {![string match cap_* [$port getName]]} {
       continue
     }
+    lappend ports [get_ports [$port getName]]
     set net [[[pad_of [$port getName]] findITerm c2p] getNet]
     set driver [[$net getFirstOutput] getInst]
     $net setDoNotTouch 1
     $driver setDoNotTouch 1
     lappend held $net $driver
   }
+  if {$untimed} {
+    set_false_path -to $ports
+    # The capture output registers take clk_cap_fall, whose latency the session mixes the same
+    # way; their 4.35 ns of hold by design (specification, Clocks) is judged by sign-off.
+    set_false_path -hold -to [get_clocks clk_cap_fall]
+  }
   return $held
+}
+
+# Give each SRAM input with a ramp over 0.55 ns at the slow corner a buffer at its pin. Sign-off
+# holds the macro inputs to the last index of their delay tables (0.595 ns at slow, 0.476 ns at
+# typical, 0.38 ns at fast), but their Liberty allows 1 ns, so repair leaves them alone; a ramp of
+# 0.55 ns at slow is about 0.37 ns at typical and 0.23 ns at fast.
+proc buffer_slow_sram_inputs {} {
+  set buffered 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [sta::find_pin [$iterm getName /]]
+      if {$pin eq "NULL"} {
+        error "no timing pin for [$iterm getName /]"
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= 0.55} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "no place for [$iterm getName /]"
+      }
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name sram_input \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      incr buffered
+    }
+  }
+  puts "$buffered SRAM inputs buffered at their pins"
 }
 
 proc release {held} {
@@ -242,12 +288,15 @@ switch $step {
     # Take out the earlier stages' delay cells where they cost functional setup, repair slew,
     # capacitance and fan-out, then setup at the slow corner, then hold at both corners, which
     # keeps every delay cell off paths with less than the hold repair's setup margin.
-    set held [hold_capture_pads]
+    set held [hold_capture_pads 1]
     remove_costly_hold_cells $::env(HOLD_REMOVE_SLACK_NS)
     report_figures "func mode without the costly delay cells"
     repair_design
+    buffer_slow_sram_inputs
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin $::env(HOLD_SETUP_MARGIN_NS)
+    # the delay cells' own nets, which the first repair never saw
+    repair_design
     release $held
     legalize_changed $cells
     report_figures "func mode after repair"

@@ -37,7 +37,11 @@ add_pdn_stripe -grid core_grid -layer TopMetal2 -width $top2_width -pitch $top2_
   -extend_to_core_ring
 
 # via stacks from the top metals down to the rails
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# Keep the stacks to the rails two cuts wide. A stack as wide as its stripe blocks 13 vertical
+# Metal2 and Metal4 tracks at every rail of its net, which leaves a pin under the stripe only
+# Metal3 to leave by, and in run 017 one such pin in a crowded spot stayed shorted to VSS. Two
+# cuts block three tracks, and add about 0.3 mV of drop at the power-virus load.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # SRAM straps
