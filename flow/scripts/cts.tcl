@@ -81,6 +81,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Buffer each clock pad's core-side output at the pad. The kit's input pad drives its net weakly:
+# into the tree's two root buffers and their wire, clk's pad gave a 0.55 ns edge at the slow
+# corner, and spi_sclk's pad, whose net runs to its test mux, 0.65 ns (run 017), over the 0.6 ns
+# clock-path limit (specification, Clocks).
+foreach port {clk rmii_ref_clk spi_sclk} {
+  set pad_pin [[pad_of $port] findITerm p2c]
+  lassign [$pad_pin getAvgXY] found x y
+  if {!$found} {
+    error "no place for the p2c pin of $port's pad"
+  }
+  insert_buffer -net [get_nets [[$pad_pin getNet] getName]] -buffer_cell sg13g2_buf_8 \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkbuf_pad_in \
+    -net_name clknet_pad_in
+  puts "$port: buffer at its pad"
+}
+
 # Find the net at the top of a buffer chain, which is the tree's root for a leaf of an ungated
 # branch. Inverters and clock gates end the chain, so their leaves never count as clk's.
 proc tree_root {net} {
