@@ -7,7 +7,7 @@ OWN_SIGNOFF_OUT ?= build/signoff/full
 OWN_GDS ?= build/gomti_tcu/6_final.gds
 OWN_DEF ?= build/gomti_tcu/6_final.def
 OWN_DIR = build/own_checks
-OWN_CHECK_TARGETS = scan-shift four-state-rtl four-state-netlist clock-slew tm2-spacing capture-phase layout-figures ir-maps signal-layers
+OWN_CHECK_TARGETS = scan-shift four-state-rtl four-state-netlist clock-slew tm2-spacing capture-phase layout-figures ir-maps signal-layers bist-final
 
 .PHONY: own-checks $(OWN_CHECK_TARGETS)
 
