@@ -460,7 +460,7 @@ of the twelve core supply pads joins its own ring by straps of its own, up to 30
 5 um clear of other shapes: on TopMetal2 at the west and east pads and to the north VDD
 ring, and on TopMetal1 under the VDD ring for the north VSS pads (28 to 60 um of strap a
 pad). Sign-off feeds each rail at those straps' pad ends. TopMetal1 stripes run north-south and TopMetal2 stripes east-west over the whole core,
-with via stacks to the Metal1 rails at every crossing. Metal5 stripes cross each macro's
+with via stacks two cuts wide to the Metal1 rails at every crossing. Metal5 stripes cross each macro's
 Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join TopMetal1. The limit is 2%
 of 1.2 V per rail at 1.25 times the power-virus power, which is 1.6% (19 mV) at the power
 itself. The south region is fed from the southern west and east pads and has no pad of its
@@ -481,13 +481,14 @@ its nearest core supply pads sit 309 um up the west and east edges.
      - 10 um on TopMetal1 and TopMetal2, 5 um apart
      - 2.7 mV
    * - TopMetal2 stripes, east-west
-     - 4.8 um every 60 um per net
+     - 10 um every 60 um per net, each carried to the west and east ring sides where it
+       passes no pad strap
      - 3.3 mV
    * - TopMetal1 stripes, north-south
      - 6 um every 60 um per net
      - included above
    * - Via stacks to Metal1
-     - at every crossing
+     - at every crossing, two cuts wide
      - 0.7 mV
    * - Metal1 rails
      -
@@ -499,10 +500,17 @@ its nearest core supply pads sit 309 um up the west and east edges.
      -
      - about 6.8 mV (0.57%)
 
-That leaves a margin of 2.8 against the 19 mV allowed. The TopMetal2 stripes are kept
-under 5 um wide so that the 5 um spacing rule for wide lines does not apply to them; the
-10 um ring keeps 5 um to its neighbours. These are estimates; the sign-off run's static
-analysis at the workload's power replaces them.
+That leaves a margin of 2.8 against the 19 mV allowed. These are estimates, made for
+4.8 um TopMetal2 stripes and stacks as wide as their stripe; the sign-off run's static
+analysis at the workload's power replaces them. The TopMetal2 stripes are now 10 um wide
+with 20 um between the nets, well clear of the 5 um that the wide-line spacing rule asks,
+and 48 stripe ends that the grid generator stopped short of a ring side are carried on to
+it with via arrays: on run 017's placement and currents that estimate gives 1.53 mV on VDD
+and 1.18 mV on VSS against its measured 2.15 and 1.74 mV (run 022). The via stacks to the
+Metal1 rails are two cuts wide: a stack as wide as its 6 um stripe blocks 13 Metal2 and
+Metal4 tracks at every rail of its net, and in run 017 one pin under a stripe was left
+only Metal3 to leave by and stayed shorted to VSS; two cuts block three tracks and add
+about 0.3 mV by hand estimate (run 023).
 
 The sign-off run of run 017 measured 2.15 mV (0.18%) on VDD and 1.74 mV (0.15%) on VSS
 at 45.1 mW of core power in the workload window, against 3.60 mV and 2.88 mV in run 015,
