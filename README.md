@@ -69,7 +69,7 @@ The cell count is about twice the plan's estimate (see the specification, Units)
 | `flow/` | Constraints by mode, ORFS synthesis settings and the Tcl stages |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `scripts/` | The project's own checks of what sign-off does not measure |
-| `doc/` | Specification, interface, unit interfaces, protocol, design review, own checks |
+| `doc/` | Specification, interface, unit interfaces, protocol, design review, own checks, integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/` | Unit bench, two-part SPI test, protocol counterexample cases, planted faults |
 
@@ -94,6 +94,26 @@ build machine, and Debian's `rumur` for the protocol models.
 | `make signoff SIGNOFF_ARGS=--record` | The same, and the sign-off run renews `runs/signoff.csv`, which it writes |
 | `make stage-timing STAGE=5_cts` | Timing of a stage's database in both modes, one corner a session, with placement parasitics |
 | `make layout-image` | The layout picture above, from the final GDS |
+| `make bist-final` | The memory BIST run on the final netlist with the kit's SRAM models, pass or fail for each of the nine macros; `BIST_NETLIST` names another netlist, `BIST_FAULT=MACRO:ADDRESS:BIT:VALUE` plants a stuck cell in a copy of one macro's model |
+| `make views` | The hand-off views of the final database in `build/views/`, read back in OpenSTA at every corner and mode; `VIEWS_ODB`, `VIEWS_GDS`, `VIEWS_DEF`, `VIEWS_NETLIST` and `VIEWS_DIR` name other files |
+
+## Hand-off views
+
+`make views` builds these from the final database and commits none of them.
+
+| View | Lands in |
+|---|---|
+| GDS with seal ring and fill | `build/views/gds/gomti_tcu.gds` |
+| LEF abstract | `build/views/lef/gomti_tcu.lef` |
+| Netlist without and with supply pins | `build/views/verilog/gomti_tcu.v`, `gomti_tcu.pg.v` |
+| SPEF per corner | `build/views/spef/gomti_tcu_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.spef` |
+| Liberty timing model per corner (functional mode) | `build/views/lib/gomti_tcu_CORNER.lib` |
+| SDC per mode | `build/views/sdc/gomti_tcu_func.sdc`, `gomti_tcu_shift.sdc` |
+| Sizes, times and read-back slacks | `build/views/views.txt` |
+
+The Liberty models have no arcs for the capture port: its data launch on internal divided
+clocks, which the model writer does not relate to a port. The integration notes give the
+capture port's timing at the pins instead.
 
 ## Closed and open
 
