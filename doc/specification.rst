@@ -605,12 +605,177 @@ The reference model (``model/``) predicts the capture stream and the register re
 the frames sent and the configuration. The top-level testbench is self-checking against
 it, with bus models for CAN FD, FlexRay and RMII that inject errors, an SPI host, and a
 capture port receiver that checks every record and the port's phase. Its runs are listed
-in the design review table with the findings that they cover. The sustained workload run
-is the power virus: every bus at full load with shortest frames, every filter hit, a
-trigger drain under way and the port streaming. It prints ``FIGURE port_idle_cycles N``,
-the ``cap_clk`` cycles without a word from the first word after the trigger until the
-rings and the capture FIFO first run empty, which must be 0. Power activity is taken from
-a window inside that drain.
+in the design review table with the findings that they cover.
+
+Workload run
+~~~~~~~~~~~~
+
+The sustained workload run is the power virus: every bus at full load with shortest
+frames, every filter hit, a trigger drain under way and the port streaming. It prints
+``FIGURE port_idle_cycles N``, the ``cap_clk`` cycles without a word from the first word
+after the trigger until the rings and the capture FIFO first run empty, which must be 0.
+That drain, from ``FIGURE drain_start_ns`` to ``FIGURE drain_end_ns``, is the window from
+which sign-off takes the power activity.
+
+Each bus carries its shortest frame back to back with the shortest gap. The CAN frames
+take random identifiers among the 676 of 2,048 that need no second stuff bit, and the CAN
+channels start an eighth of a frame (96 cycles) apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Shortest frame and gap
+     - Bits
+     - Most frames
+   * - CAN FD, 16 ``clk`` cycles a bit (7.19 Mb/s)
+     - Classic base frame without data: 44 bits through end of frame, the stuff bit that
+       the dominant RTR, IDE, r0 and DLC bits force, 3 bits of intermission
+     - 48
+     - 149.7 k/s
+   * - FlexRay, 10 Mb/s
+     - 3-bit TSS, FSS, 8 header and trailer bytes of 10 bits, 2-bit FES, 11-bit channel
+       idle delimiter
+     - 97
+     - 103.1 k/s
+   * - Ethernet, 100 Mb/s
+     - 64-byte frame, 8 bytes of preamble and SFD, 12-byte gap
+     - 672
+     - 148.8 k/s
+
+For the drain window the run prints, for each channel, the frames that started in it
+(each frame counted by the part of its start-to-start period inside the window) against
+the most that its bus carries in that time, and the frames that ended in it and passed
+the filter. A filter hit is counted at the port: the frame left a record, or it is one of
+the drops that the channel's next record counts. The run also prints the port's busy
+``cap_clk`` cycles. It fails if a channel is below 99% of its bus maximum, if a frame
+misses the filter, or if the port is idle in any cycle of the window. The CAN bus model
+adds one ``clk`` cycle to each frame (0.13%), and the count is otherwise exact, so 99%
+fails a CAN or FlexRay frame one bit too long and an Ethernet frame one byte too long.
+
+The function run of commit e4af9d3 (``signoff run --only
+lock,design,bench,coverage,mutants``) gives this window, 1,454,976 to 1,667,697 ns
+(212.7 us):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channels
+     - Frames in the window
+     - Bus maximum
+     - Share
+     - Filter hits
+   * - 0 to 7, CAN
+     - 31.81 each (149.5 k/s)
+     - 31.86
+     - 99.9%
+     - 31 or 32 of as many ended, each channel
+   * - 8 and 9, FlexRay
+     - 21.93 each (103.1 k/s)
+     - 21.93
+     - 100.0%
+     - 22 of 22 each
+   * - 10 and 11, Ethernet
+     - 31.65 each (148.8 k/s)
+     - 31.65
+     - 100.0%
+     - 32 of 32 each
+
+In all, 362 of 362 frames hit the filter, and the port was busy in 12,232 of 12,232
+``cap_clk`` cycles. The previous workload took random CAN identifiers (1.97 stuff bits on
+average), a 5-bit TSS, and gaps one bit (FlexRay) or one reference clock cycle (Ethernet)
+over the minimum. It reached 97.5% to 98.6% on CAN, 97.0% on FlexRay and 99.7% on
+Ethernet, and fails the check. The power figure of run 017 (45.1 mW of core power) was
+taken from that workload, so the next sign-off run's power figure moves with the change.
+
+With the eight CAN channels started in the same cycle (``+test=workload_lockstep``) the
+chip fails, and that miss is open. The filter engine makes one search of 20 cycles at a
+time, lowest channel first, and an Ethernet receiver gives its header at the end of the
+frame. When eight CAN headers meet the ends of two Ethernet frames, the verdict comes up
+to 218 cycles after the header on port 0 and 241 cycles on port 1, while the next frame
+on the port starts 184 cycles after the end of the last. The ring controller ignores that
+start of frame, but adds the new frame's bytes to the open record. The record then counts
+more words than were written, so every later copy from that ring loses the record
+framing. The run streams no valid record and ends with 2,090 failed checks. It stays out
+of the twelve runs of ``design.json``, since a failing run leaves no mutant figure and no
+power activity. In the workload run the worst verdict takes 101 cycles, on port 1.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, with a fixed
+draw. The function run of commit e4af9d3 catches 28 of 30 and 15 of 20, as run 017 did
+with the previous workload. The seven survivors below change no output pin in any of the
+twelve runs: a hash of every output at every ``clk`` edge equals that of the unmutated
+run, for each survivor and run. None of them can be caught at the pins without a
+memory fault or an order that the interface leaves free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Draw
+     - Change
+     - Why no test catches it
+   * - 1
+     - all
+     - ``stamp_filter.sv:132``, ``!clear_local`` stuck at 1 in ``pass``
+     - Equivalent. ``pass`` differs only in the first cycle of ``clear_local``, since
+       ``open`` clears at its end and ``start_allowed`` is low while it is high. The
+       events that leak arrive one cycle later at ``ring_manager``, whose own clear
+       register has just set every frame to idle, and an idle frame takes no byte, end
+       or verdict. In ``trigger_unit`` the next ``fe_sof`` resets the channel's match
+       state, and that start needs a new ``CMD.ARM``. ``clear_local`` empties the search
+       queue, so no search starts.
+   * - 19
+     - all
+     - ``capture_buffer.sv:102``, ``!word_valid`` stuck at 1 in ``buffer_empty``
+     - Unreachable. ``buffer_empty`` differs while the wrapper register holds a word with
+       the FIFO empty, and ``datapath_empty`` also needs the serializer to have had no
+       word at its last update. That is a gap before the last word of a record, while no
+       frame is open and no record waits. A copy reads a record's words back to back
+       (one cycle waits for the length), and the port takes a word every 8 cycles.
+   * - 92
+     - control
+     - ``ring_controller.sv:260``, the header read test stuck at 1 in ``header_busy``
+       (macro 5, channel 11)
+     - No failure at the pins. Channel 11 counts as busy in the cycle after each read of
+       its own record copy, so its head refill waits for the copy to end and the merge
+       holds while its head 0 is empty. Each wait is at most one copy (18 reads), while
+       the port spends 8 cycles on each word of that record. Only a record that commits
+       inside that hold can change place, and that order is free (see the interface document,
+       Order).
+   * - 95
+     - control
+     - ``stamp_filter.sv:195``, ``u_can_rx[1].rx_byte`` stuck at 1 as the load of
+       ``fe_data``
+     - Equivalent at the bus timing. ``fe_data`` of channel 1 follows the shift register
+       and leaves the byte only after the next data bit's sample point, at least 12
+       cycles on (a 16-cycle bit less a quarter for resynchronization).
+       ``ring_manager`` takes it with ``fe_byte``, and ``trigger_unit`` in the channel's
+       slot of its eight-cycle CAN rotation, at most 8 cycles after ``fe_byte``.
+   * - 98
+     - control
+     - ``ring_controller.sv:437``, the idle case match of ``if (fe_sof[ch])`` stuck at 1
+       in ``byte_count`` (macro 0)
+     - Unreachable. ``byte_count`` then clears at a start of frame in any frame state,
+       which differs only if channel 0 or 1 starts a frame before its last one has
+       committed. The filter engine serves them first, so their verdicts come within
+       60 cycles of the header (also in ``workload_lockstep``), and the commit about 20
+       cycles after the later of the end and the verdict. The next start of frame is at
+       least 110 cycles after the end.
+   * - 107
+     - control
+     - ``spi_slave.sv:96``, ``hold_write`` never reset
+     - Equivalent. ``hold_write`` is read only in the ``access_valid`` cycle, which
+       follows a flip of ``request_toggle``, and every flip loads ``hold_write`` on the
+       same ``spi_sclk`` edge. ``rst_n`` clears the toggle and its synchronizer together.
+   * - 111
+     - control
+     - ``mbist.sv:156``, ``!(&filter_rdata)`` stuck at 0 in ``mismatch``
+     - Unreachable with a fault-free memory. The mutant hides a filter RAM read that
+       gives a 0 where March C- expects all ones. The SRAM model never does, and the
+       bench reaches the macro only through BIST, which writes each background itself.
 
 Sign-off names
 --------------
