@@ -688,17 +688,20 @@ over the minimum. It reached 97.5% to 98.6% on CAN, 97.0% on FlexRay and 99.7% o
 Ethernet, and fails the check. The power figure of run 017 (45.1 mW of core power) was
 taken from that workload, so the next sign-off run's power figure moves with the change.
 
-With the eight CAN channels started in the same cycle (``+test=workload_lockstep``) the
-chip fails, and that miss is open. The filter engine makes one search of 20 cycles at a
+With the eight CAN channels started in the same cycle the
+frozen RTL of commit 02f39e6 failed. Its filter engine made one search of 20 cycles at a
 time, lowest channel first, and an Ethernet receiver gives its header at the end of the
-frame. When eight CAN headers meet the ends of two Ethernet frames, the verdict comes up
-to 218 cycles after the header on port 0 and 241 cycles on port 1, while the next frame
-on the port starts 184 cycles after the end of the last. The ring controller ignores that
-start of frame, but adds the new frame's bytes to the open record. The record then counts
-more words than were written, so every later copy from that ring loses the record
-framing. The run streams no valid record and ends with 2,090 failed checks. It stays out
-of the twelve runs of ``design.json``, since a failing run leaves no mutant figure and no
-power activity. In the workload run the worst verdict takes 101 cycles, on port 1.
+frame. When eight CAN headers met the ends of two Ethernet frames, the verdict came up to
+218 cycles after the header on port 0 and 241 cycles on port 1, while the next frame on the
+port started 184 cycles after the end of the last. The ring controller ignored that start
+of frame but added the new frame's bytes to the open record, which then counted more words
+than were written, so every later copy from that ring lost the record framing; the run
+streamed no valid record and ended with 2,090 failed checks. The filter engine now serves
+the channel with the nearest deadline first: the Ethernet ports, then FlexRay, then CAN
+(Gomti-TCU unit interfaces, Stamp and filter to the datapath). An Ethernet verdict then
+waits for at most three searches, about 63 cycles. The workload run now starts the CAN
+channels together, its hardest case, and passes; the staggered start is kept outside the
+run list as ``+test=workload_staggered``.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
@@ -760,9 +763,9 @@ memory fault or an order that the interface leaves free.
        in ``byte_count`` (macro 0)
      - Unreachable. ``byte_count`` then clears at a start of frame in any frame state,
        which differs only if channel 0 or 1 starts a frame before its last one has
-       committed. The filter engine serves them first, so their verdicts come within
-       60 cycles of the header (also in ``workload_lockstep``), and the commit about 20
-       cycles after the later of the end and the verdict. The next start of frame is at
+       committed. Their verdicts come within thirteen searches (about 270 cycles) of the
+       header, which ends at least 25 bits (400 cycles at the fastest bit time of 16
+       cycles) before the end of frame, and the commit about 20 cycles after the end. The next start of frame is at
        least 110 cycles after the end.
    * - 107
      - control

@@ -134,7 +134,13 @@ channel was enabled; it passes every later event of that frame up to its ``rx_eo
 With each ``fe_sof`` it gives ``fe_stamp`` (48 bits, the time counter at ``rx_sof``),
 which is one register shared by all channels and valid only in the cycle of ``fe_sof``. It
 also gives ``fe_verdict`` with ``fe_accept`` exactly once for each passed frame: after
-the filter search, or at ``fe_eof`` (reject) for a frame without a header. The verdict
+the filter search, or at ``fe_eof`` (reject) for a frame without a header. Its one filter
+engine searches the waiting channel with the nearest deadline first: the Ethernet ports,
+whose header comes at the end of the frame, then FlexRay, then CAN, lowest channel first
+within each. An Ethernet verdict thus comes at most three searches of 20 cycles (and a
+host access in each) after ``rx_hdr``, well before the next start of frame 110 cycles
+after ``rx_eof``; FlexRay and CAN headers end at least 345 and 400 cycles before their
+frames, and their verdicts wait for at most five and thirteen searches. The verdict
 can come before or after ``fe_eof``. ``clear`` drops every open frame without further
 events. ``time_now`` is the 48-bit counter.
 

@@ -200,9 +200,24 @@ module stamp_filter
     assign fe_info[channel] = info;
   end
 
-  // pick lowest waiting channel
+  // pick the waiting channel with the nearest deadline
+  // An Ethernet receiver gives its header at the end of its frame, and its next frame may
+  // start 110 cycles later, so the Ethernet ports are searched first, then FlexRay, whose
+  // header ends at least 30 bits (345 cycles at 10 Mb/s) before its frame, then CAN, whose
+  // header ends at least 25 bits (400 cycles at the fastest bit time of 16 cycles) before its
+  // frame. An Ethernet verdict then waits for at most the search in progress and the other
+  // port's, three searches of 20 cycles in all, and a CAN verdict for at most thirteen
+  // (260 cycles) and the Ethernet searches that arrive meanwhile. Served lowest
+  // channel first, port 1's verdict came 241 cycles after its header with eight CAN headers
+  // waiting, after its next frame had started (workload_lockstep).
   // The pick is one-hot, so the identifier is selected without decoding a channel number.
-  assign pick = pending & ~(pending - 1'b1);
+  logic [NUM_CHANNELS-1:0] ordered;
+  logic [NUM_CHANNELS-1:0] ordered_pick;
+
+  assign ordered = {pending[CHANNEL_FR_A-1:0], pending[CHANNEL_FR_B:CHANNEL_FR_A],
+                    pending[CHANNEL_ETH1:CHANNEL_ETH0]};
+  assign ordered_pick = ordered & ~(ordered - 1'b1);
+  assign pick = {ordered_pick[1:0], ordered_pick[3:2], ordered_pick[NUM_CHANNELS-1:4]};
   assign pick_valid = |pending;
 
   always_comb begin

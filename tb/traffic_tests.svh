@@ -47,8 +47,8 @@
   task automatic run_traffic_test(input string name, output bit found);
     found = 1'b1;
     case (name)
-      "workload": test_workload(1'b1);
-      "workload_lockstep": test_workload(1'b0);
+      "workload": test_workload(1'b0);
+      "workload_staggered": test_workload(1'b1);
       "merge_order": test_merge_order();
       "cut_frames": test_cut_frames();
       "full_rings": test_full_rings();
@@ -359,12 +359,13 @@
 
   // Power virus: every bus at full load with shortest frames, every filter hit, a
   // trigger on full rings, and the port streaming through the drain of the backlog.
-  // The CAN channels start an eighth of a frame apart. Their frames are all of one
-  // length, so the offsets hold, and their headers reach the one filter engine in turn.
-  // Started together (workload_lockstep), eight CAN searches and Ethernet port 0's are
-  // served ahead of port 1's, whose verdict then comes after its next frame has started.
+  // The workload run starts the eight CAN channels in the same cycle. Their frames are all
+  // of one length, so their headers keep meeting the ends of the Ethernet frames at the one
+  // filter engine; served lowest channel first, the frozen RTL of 02f39e6 gave Ethernet
+  // port 1's verdict after its next frame had started and lost the record framing. The
+  // workload_staggered case (outside the run list) starts them an eighth of a frame apart.
   task automatic test_workload(input bit stagger);
-    string name = stagger ? "workload" : "workload_lockstep";
+    string name = stagger ? "workload_staggered" : "workload";
     realtime drain_start;
     realtime drain_end;
     longint idle;
