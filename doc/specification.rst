@@ -452,6 +452,11 @@ holds the core side at ``FROZEN_CORE_SIDE_UM`` and reports the side that the net
 would give. A later RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit.
 
+One change has been made since, in commit aaab9db: the filter engine serves the channel with
+the nearest deadline first, for the failing workload run with the CAN channels started
+together (Verification). It changes only the search order in ``stamp_filter`` and leaves
+the outline as it is. The frozen RTL is now that of commit aaab9db.
+
 Power grid
 ----------
 

@@ -20,9 +20,10 @@ electrical pins and one register's shift port skew) stand in `signoff/pending` w
 figures and causes.
 
 **RTL freeze.** The RTL is frozen from the commit that declares it here and in the
-specification (Floorplan, RTL freeze); its RTL is that of commit 02f39e6. The outline is
-fixed from then on: die 2,780 um square (7,728,400 um2), core 2,056.32 um square. A later
-RTL change needs a reason from a report, a review finding or a failing test.
+specification (Floorplan, RTL freeze); its RTL was that of commit 02f39e6, and is now that
+of commit aaab9db, whose one change (the filter engine's search order) a failing workload run
+asked for. The outline is fixed: die 2,780 um square (7,728,400 um2), core 2,056.32 um
+square. A later RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
