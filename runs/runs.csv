@@ -20,4 +20,6 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cells,are
 019_eco_hold_guard,2026-12-25,0a523a9,ECO trial (failed),-3.78,-518.7,0.01,,2,,,func-guarded shift hold repair and three setup rounds on a copy of run 017: guard keeps hold cells off the worst path but repeated legalization on stale parasitics worsens setup; not committed
 020_fill_drc,2026-12-25,0a523a9,DRC,,,,,0,80408,1362279,GDS of run 017 with the fixed fill; signoff --only drc: every rule passes (was AFil.b 380 and M2Fil.b 138)
 021_bist_final,2026-12-25,2786b0e,BIST simulation,,,,,,80408,1362279,final netlist of run 017 in Icarus with the kit's cell pad and SRAM models; March C- over SPI: 9 of 9 macros pass in 5124 cycles; planted stuck cell ring3 0x0a5 bit 17 fails u_ring_ram[3] at 0x0a5; port B of the capture macros not covered
+022_ir_hot_spots,2026-12-25,46515ac,power grid estimate,,,,,,80408,1362279,"hot spots of run 017 named per rail (worst VDD 2.15 mV at clock buffers above u_ring_ram_3, VSS 1.74 mV at rail ends by its halo); 10 um TopMetal2 stripes and 48 stripe ends carried to the ring: estimate on run 017 placement and currents VDD 1.53 mV, VSS 1.18 mV"
+023_layout_diagnosis,2026-12-25,7147ca1,diagnosis,,,,,,80408,1362279,"run 017 routing short from 14-cut rail stacks trapping a pin (two-cut stacks proposed and taken); electrical misses sorted by cause (routes round ring RAMs, ECO hold cells on long guides, SRAM input ramps); CAN receiver 1 split by configuration nets (fix in placement costs 480 mm of wire, not taken)"
 024_clock_tree_trials,2026-12-25,d08c293,clock tree trials,0.02,,-0.02,,,,,"trials on run 017 scan database: buffers every 300 um, leaves of clk balanced on global routes (867 buffers), SRAM clock taps ahead of the registers; gated and other registers 2.50-3.21 ns on global routes against 2.92-4.26 for run 017; func hold cells after the tree 105 against 2335; -balance_levels and -obstruction_aware changed nothing"
