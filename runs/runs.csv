@@ -23,3 +23,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cells,are
 022_ir_hot_spots,2026-12-25,46515ac,power grid estimate,,,,,,80408,1362279,"hot spots of run 017 named per rail (worst VDD 2.15 mV at clock buffers above u_ring_ram_3, VSS 1.74 mV at rail ends by its halo); 10 um TopMetal2 stripes and 48 stripe ends carried to the ring: estimate on run 017 placement and currents VDD 1.53 mV, VSS 1.18 mV"
 023_layout_diagnosis,2026-12-25,7147ca1,diagnosis,,,,,,80408,1362279,"run 017 routing short from 14-cut rail stacks trapping a pin (two-cut stacks proposed and taken); electrical misses sorted by cause (routes round ring RAMs, ECO hold cells on long guides, SRAM input ramps); CAN receiver 1 split by configuration nets (fix in placement costs 480 mm of wire, not taken)"
 024_clock_tree_trials,2026-12-25,d08c293,clock tree trials,0.02,,-0.02,,,,,"trials on run 017 scan database: buffers every 300 um, leaves of clk balanced on global routes (867 buffers), SRAM clock taps ahead of the registers; gated and other registers 2.50-3.21 ns on global routes against 2.92-4.26 for run 017; func hold cells after the tree 105 against 2335; -balance_levels and -obstruction_aware changed nothing"
+025_timing_correlation,2026-12-25,d08c293,timing correlation,-3.118,,,,,80408,1362279,"five worst func setup endpoints of run 017 at slow: flow extraction read unscaled 0.65-0.68 ns optimistic (7.7% of the cycle); with sign-off capacitance scale (1.12 slow) equal to sign-off to 1 ps"
