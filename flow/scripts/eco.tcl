@@ -295,9 +295,10 @@ switch $step {
     buffer_slow_sram_inputs
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin $::env(HOLD_SETUP_MARGIN_NS)
-    # the delay cells' own nets, which the first repair never saw
-    repair_design
+    # the delay cells' own nets, which the first repair never saw, with the held pad drivers
+    # released (repair_design stops at a net with a held load)
     release $held
+    repair_design
     legalize_changed $cells
     report_figures "func mode after repair"
     write_func_slack $func_slack $::env(FUNC_GUARD_NS)
@@ -322,8 +323,10 @@ switch $step {
     set held [hold_capture_pads]
     tighten_tester_inputs $::env(TESTER_HOLD_MARGIN_NS)
     repair_shift_hold $func_slack [list $::env(FUNC_GUARD_NS) $::env(HOLD_SETUP_MARGIN_NS)] $::env(HOLD_MARGIN_NS)
-    repair_design
+    # Release the held pad drivers first: the capture output registers load the scan enable
+    # tree, and repair_design stops (RSZ-3006) at a net with a held load.
     release $held
+    repair_design
     legalize_changed $cells
     report_figures "shift mode after repair"
     report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
