@@ -37,6 +37,13 @@ Checks
        ``cap_valid`` is high, and ``spi_miso`` is known while ``spi_cs_n`` is low. The run
        fails if no word leaves the capture port.
      - RTL, final netlist
+   * - ``bist-final``, ``tests/bist_final/run.sh``
+     - Starts the memory BIST over SPI on the final netlist with the kit's cell, pad and SRAM
+       models, reads ``BIST_FAIL`` and the failing addresses, and checks at each macro's
+       pins that the run took 5,124 cycles in BIST mode and gave every word its writes and
+       reads. Fails on a failing macro, on counts short of the run, or on a missing netlist
+       (runs/021_bist_final.rst has the planted fault that it was seen to fail on).
+     - Final netlist
    * - ``clock-slew``, ``clock_slew.sh``
      - Reads the rising and falling slew at every pin of every clock tree in each mode at
        each corner, one session each, and holds it to the clock-path limit that the mode's
