@@ -42,7 +42,7 @@ Checks
        models, reads ``BIST_FAIL`` and the failing addresses, and checks at each macro's
        pins that the run took 5,124 cycles in BIST mode and gave every word its writes and
        reads. Fails on a failing macro, on counts short of the run, or on a missing netlist
-       (runs/021_bist_final.rst has the planted fault that it was seen to fail on).
+       (the record of run 021 gives the planted fault that it was seen to fail on).
      - Final netlist
    * - ``clock-slew``, ``clock_slew.sh``
      - Reads the rising and falling slew at every pin of every clock tree in each mode at
