@@ -118,6 +118,9 @@ export FUNC_GUARD_NS = 1.5
 export HOLD_REMOVE_SLACK_NS = 0.3
 # extra hold margin at the tester's inputs in shift (the tester holds 2 ns after clk at the pin)
 export TESTER_HOLD_MARGIN_NS = 0.3
+# The ECO gives a buf_8 at its driver to each data net whose ramp there is over this at the slow
+# corner on extracted wires: the nets that route round an SRAM.
+export LONG_NET_SLEW_NS = 1.0
 # Wires longer than this are buffered after the tree.
 export MAX_WIRE_UM = 400
 

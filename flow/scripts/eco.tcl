@@ -124,6 +124,43 @@ proc hold_capture_pads {{untimed 0}} {
 # holds the macro inputs to the last index of their delay tables (0.595 ns at slow, 0.476 ns at
 # typical, 0.38 ns at fast), but their Liberty allows 1 ns, so repair leaves them alone; a ramp of
 # 0.55 ns at slow is about 0.37 ns at typical and 0.23 ns at fast.
+# Give a strong buffer at its driver to each data net whose ramp at the driver is over bound ns
+# on the extracted wires. Such a net runs round an SRAM: its pins lie a few hundred microns apart
+# on either side of the macro, whose obstructions turn the route into a detour of up to 1.8 mm
+# (run 023), and the resizer, which buffers by the pins' placed distance, leaves it alone. In
+# the release run's first ECO round a ring controller's o21ai_1 drove 0.27 pF that way, a
+# 3.99 ns ramp and 3.16 ns of delay on the worst setup path.
+proc drive_long_nets {bound} {
+  set driven 0
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $bound || [sta::is_clock $pin]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    set master [[$inst getMaster] getName]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]
+        || [string match sg13g2_IOPad* $master] || [string match sg13g2_tie* $master]
+        || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "no place for [$iterm getName /]"
+    }
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_8 -buffer_name long_net \
+      -net_name long_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    puts [format "%s: %.2f ns at the driver, buffered" [$iterm getName /] $slew]
+    incr driven
+  }
+  puts "$driven long nets given a buffer at their driver"
+}
+
 proc buffer_slow_sram_inputs {} {
   set buffered 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -244,10 +281,15 @@ proc clear_congested_guides {} {
 }
 
 set build $::env(BUILD_DIR)
-set spef_route $build/6_eco_route.spef
-set routed_cells $build/6_eco_routed_cells.txt
-set repaired_cells $build/6_eco_repaired_cells.txt
-set func_slack $build/6_eco_func_slack.txt
+# A round of the ECO reads ECO_IN and writes ECO_OUT (.odb, .def, .v, .spef), keeping its own
+# files under ECO_TAG; by default the first round, from the routing stage to the final database.
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "$build/6_route.odb"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build/6_final"}]
+set eco_tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : "$build/6_eco"}]
+set spef_route ${eco_tag}_route.spef
+set routed_cells ${eco_tag}_routed_cells.txt
+set repaired_cells ${eco_tag}_repaired_cells.txt
+set func_slack ${eco_tag}_func_slack.txt
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "all"}]
 source $::env(FLOW_DIR)/scripts/hold.tcl
 
@@ -267,14 +309,14 @@ switch $step {
   }
 
   extract_route {
-    extract_to $build/6_route.odb $spef_route
+    extract_to $eco_in $spef_route
   }
 
   func {
     # routed cells, on a copy without wires
     set ::stage_corners {slow fast}
     source $::env(FLOW_DIR)/scripts/load.tcl
-    read_db $build/6_route.odb
+    read_db $eco_in
     remove_fillers
     write_cells $routed_cells
     set cells [read_cells $routed_cells]
@@ -292,6 +334,7 @@ switch $step {
     remove_costly_hold_cells $::env(HOLD_REMOVE_SLACK_NS)
     report_figures "func mode without the costly delay cells"
     repair_design
+    drive_long_nets $::env(LONG_NET_SLEW_NS)
     buffer_slow_sram_inputs
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin $::env(HOLD_SETUP_MARGIN_NS)
@@ -302,13 +345,13 @@ switch $step {
     legalize_changed $cells
     report_figures "func mode after repair"
     write_func_slack $func_slack $::env(FUNC_GUARD_NS)
-    write_db $build/6_eco_func.odb
+    write_db ${eco_tag}_func.odb
   }
 
   shift {
     set ::stage_corners {slow fast}
     source $::env(FLOW_DIR)/scripts/load.tcl
-    read_db $build/6_eco_func.odb
+    read_db ${eco_tag}_func.odb
     set cells [read_cells $routed_cells]
 
     # shift timing on the extracted wires
@@ -335,7 +378,7 @@ switch $step {
 
   route {
     source $::env(FLOW_DIR)/scripts/load.tcl
-    read_db $build/6_route.odb
+    read_db $eco_in
     set db [ord::get_db]
     set block [ord::get_db_block]
     remove_fillers
@@ -493,7 +536,7 @@ switch $step {
     puts "[dict size $refreshed] cells get fresh pin access"
 
     # detailed route of the changed nets
-    set drc_report $build/reports/6_final_drc.rpt
+    set drc_report $build/reports/[file tail $eco_out]_drc.rpt
     clear_congested_guides
     detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
 
@@ -536,13 +579,13 @@ switch $step {
     check_supplies eco
     check_placement -verbose
 
-    write_db $build/6_final.odb
-    write_def $build/6_final.def
-    write_verilog $build/6_final.v
+    write_db $eco_out.odb
+    write_def $eco_out.def
+    write_verilog $eco_out.v
   }
 
   extract_final {
-    extract_to $build/6_final.odb $build/6_final.spef
+    extract_to $eco_out.odb $eco_out.spef
   }
 
   report {
@@ -550,9 +593,9 @@ switch $step {
     lassign $::env(ECO_REPORT) mode corner
     set ::stage_corners [list $corner]
     source $::env(FLOW_DIR)/scripts/load.tcl
-    read_db $build/6_final.odb
+    read_db $eco_out.odb
     read_mode $::env(FLOW_DIR)/sdc/gomti_tcu_$mode.sdc
-    read_spef -corner $corner $build/6_final.spef.$corner
+    read_spef -corner $corner $eco_out.spef.$corner
     report_figures "final database, $mode mode, $corner corner, extracted"
   }
 }
