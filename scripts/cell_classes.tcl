@@ -10,7 +10,7 @@
 #                          clones of the test muxes
 #   hold                   hold repair's delay cells (hold<N>)
 #   repair                 the resizer's other buffers (fanout, wire, max_length, rebuffer,
-#                          split, buffer, place, input, output, load_slew, sram_input, long_net)
+#                          split, buffer, place, input, output, load_slew, sram_input, sram_output, long_net)
 #   logic                  everything else: the synthesized netlist with its scan flops and
 #                          lockup latches
 # Any instance without a master stops the count.
@@ -38,7 +38,7 @@ proc cell_class {name master} {
   if {[regexp {^hold\d+$} $leaf]} {
     return hold
   }
-  if {[regexp {^(fanout|wire|max_length|rebuffer|split|buffer|place|input|output|load_slew|sram_input|long_net)\d+$} $leaf]} {
+  if {[regexp {^(fanout|wire|max_length|rebuffer|split|buffer|place|input|output|load_slew|sram_input|sram_output|long_net)\d+$} $leaf]} {
     return repair
   }
   return logic

@@ -161,6 +161,47 @@ proc drive_long_nets {bound} {
   puts "$driven long nets given a buffer at their driver"
 }
 
+# Give each SRAM output whose loads lie more than 100 um from the pin a buffer at the pin. The
+# macros' outputs are rated for 64 fF, and read registers placed 250 to 720 um away loaded them
+# with up to 110 fF on extracted wires (runs 017 and the release run's first ECO round).
+proc buffer_far_sram_outputs {} {
+  set buffered 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "no place for [$iterm getName /]"
+      }
+      set far 0
+      foreach load [$net getITerms] {
+        if {$load eq $iterm} {
+          continue
+        }
+        set box [[$load getInst] getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$distance > 100000} {
+          set far 1
+          break
+        }
+      }
+      if {!$far} {
+        continue
+      }
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 -buffer_name sram_output \
+        -net_name sram_output -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      incr buffered
+    }
+  }
+  puts "$buffered SRAM outputs buffered at their pins"
+}
+
 proc buffer_slow_sram_inputs {} {
   set buffered 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -336,6 +377,7 @@ switch $step {
     repair_design
     drive_long_nets $::env(LONG_NET_SLEW_NS)
     buffer_slow_sram_inputs
+    buffer_far_sram_outputs
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin $::env(HOLD_SETUP_MARGIN_NS)
     # the delay cells' own nets, which the first repair never saw, with the held pad drivers
