@@ -149,6 +149,13 @@ proc drive_long_nets {bound} {
         || [$net getSigType] ne "SIGNAL"} {
       continue
     }
+    # A weak buffer is made strong where it stands; any other driver gets a buffer beside it.
+    if {[string match sg13g2_buf_* $master] && $master ne "sg13g2_buf_8" && $master ne "sg13g2_buf_16"} {
+      replace_cell [sta::find_instance [$inst getName]] sg13g2_buf_8
+      puts [format "%s: %.2f ns at the driver, %s made sg13g2_buf_8" [$iterm getName /] $slew $master]
+      incr driven
+      continue
+    }
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
       error "no place for [$iterm getName /]"
