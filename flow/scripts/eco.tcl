@@ -22,9 +22,12 @@ proc run_step {step} {
 # sign-off's: a single file read at both corners left the slow corner's capacitance 12% low, and the
 # ECO's setup figure 0.7 ns better than sign-off's (-2.44 against -3.12 ns, run 017).
 set ::corner_cap_scale {slow 1.12 typ 1 fast 0.88}
-proc extract_to {odb spef} {
+proc extract_to {odb spef {final 0}} {
   source $::env(FLOW_DIR)/scripts/load.tcl
   read_db $odb
+  if {$final} {
+    rename_clashing_nets [file rootname $odb]
+  }
   set tech [ord::get_db_tech]
   foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [$tech findLayer $layer] setResistance $ohms
@@ -33,6 +36,34 @@ proc extract_to {odb spef} {
   extract_parasitics -ext_model_file $::env(KIT_DIR)/IHP_rcx_patterns.rules
   write_spef $spef
   scale_spef $spef
+}
+
+# Rename every net that bears an instance's name, and write the database, DEF and netlist again
+# if any was. A SPEF names nets and instances in one name map, so a net named as an instance (a
+# buffer and its output net given one prefix, as the ECO's long-net buffers of run 027's second
+# round were) leaves the net without parasitics for sign-off's reader: 630 nets in run 027.
+proc rename_clashing_nets {base} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} {
+      continue
+    }
+    set new_name ${name}_wire
+    set suffix 0
+    while {[$block findNet $new_name] ne "NULL"} {
+      set new_name ${name}_wire[incr suffix]
+    }
+    $net rename $new_name
+    incr renamed
+  }
+  puts "$renamed nets renamed away from an instance's name"
+  if {$renamed} {
+    write_db $base.odb
+    write_def $base.def
+    write_verilog $base.v
+  }
 }
 
 # Write SPEF.CORNER for each corner, with the capacitance unit scaled; stop if the header has no
@@ -161,7 +192,7 @@ proc drive_long_nets {bound} {
       error "no place for [$iterm getName /]"
     }
     insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_8 -buffer_name long_net \
-      -net_name long_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      -net_name long_wire -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     puts [format "%s: %.2f ns at the driver, buffered" [$iterm getName /] $slew]
     incr driven
   }
@@ -202,7 +233,7 @@ proc buffer_far_sram_outputs {} {
         continue
       }
       insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 -buffer_name sram_output \
-        -net_name sram_output -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        -net_name sram_output_wire -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
       incr buffered
     }
   }
@@ -634,7 +665,7 @@ switch $step {
   }
 
   extract_final {
-    extract_to $eco_out.odb $eco_out.spef
+    extract_to $eco_out.odb $eco_out.spef 1
   }
 
   report {
