@@ -90,17 +90,22 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb $(FLOW_DIR)/scripts/route.tcl $
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_2_cts.odb $(FLOW_DIR)/scripts/cts_shift.tcl $(FLOW_DIR)/scripts/hold.tcl $(STAGE_SCRIPTS)
 	set -o pipefail; $(OPENROAD) $(FLOW_DIR)/scripts/cts_shift.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_3_cts_shift.log
 
-# ECO on the routed database in two rounds, each on the wires and extraction of the one before:
-# the first repairs what routing changed, the second what the first round's own routes changed.
-# The second writes the final database, DEF and netlist.
+# ECO on the routed database in three rounds, each on the wires and extraction of the one
+# before: the first repairs what routing changed, the next ones what the previous round's own
+# routes changed (runs 027 and 028: func setup at slow -1.64, -2.89 and -0.95 ns after the three
+# rounds of that run's scripts). The last writes the final database, DEF and netlist.
 ECO_SCRIPTS = $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/hold.tcl $(STAGE_SCRIPTS)
 $(BUILD_DIR)/6_eco1.odb: $(BUILD_DIR)/6_route.odb $(ECO_SCRIPTS)
 	set -o pipefail; ECO_IN=$(BUILD_DIR)/6_route.odb ECO_OUT=$(BUILD_DIR)/6_eco1 ECO_TAG=$(BUILD_DIR)/6_eco \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/7_eco.log
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco1.odb $(ECO_SCRIPTS)
-	set -o pipefail; ECO_IN=$(BUILD_DIR)/6_eco1.odb ECO_OUT=$(BUILD_DIR)/6_final ECO_TAG=$(BUILD_DIR)/6_eco2 \
+$(BUILD_DIR)/6_eco2.odb: $(BUILD_DIR)/6_eco1.odb $(ECO_SCRIPTS)
+	set -o pipefail; ECO_IN=$(BUILD_DIR)/6_eco1.odb ECO_OUT=$(BUILD_DIR)/6_eco2 ECO_TAG=$(BUILD_DIR)/6_eco2 \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/7_eco2.log
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco2.odb $(ECO_SCRIPTS)
+	set -o pipefail; ECO_IN=$(BUILD_DIR)/6_eco2.odb ECO_OUT=$(BUILD_DIR)/6_final ECO_TAG=$(BUILD_DIR)/6_eco3 \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/7_eco3.log
 
 # GDS of the final database, with the seal ring and fill
 # KLayout exits with 0 after a script error, so the log is read for one.
