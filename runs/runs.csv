@@ -25,3 +25,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cells,are
 024_clock_tree_trials,2026-12-25,d08c293,clock tree trials,0.02,,-0.02,,,,,"trials on run 017 scan database: buffers every 300 um, leaves of clk balanced on global routes (867 buffers), SRAM clock taps ahead of the registers; gated and other registers 2.50-3.21 ns on global routes against 2.92-4.26 for run 017; func hold cells after the tree 105 against 2335; -balance_levels and -obstruction_aware changed nothing"
 025_timing_correlation,2026-12-25,d08c293,timing correlation,-3.118,,,,,80408,1362279,"five worst func setup endpoints of run 017 at slow: flow extraction read unscaled 0.65-0.68 ns optimistic (7.7% of the cycle); with sign-off capacitance scale (1.12 slow) equal to sign-off to 1 ps"
 026_dev_flow,2026-12-25,d08c293,ECO (failed),-4.12,-118.8,-0.02,0,0,77387,,"development run on the old RTL: balanced tree, 450 func and 466 shift hold cells after the tree, 0 router markers; routed setup -4.12 ns from a net round ring RAM 4; ECO shift step stopped on RSZ-3006 (fixed in 5e768e1)"
+028_eco_round3,2026-12-26,40f32fa,ECO round 3 + partial sign-off,-0.949,-13.5,0.048,0,0,,,"third ECO round on run 027 final database: weak drivers strengthened in place, nets renamed away from instance names; func setup -2.89 to -0.95 ns, parasitics pass; drc lvs power not run on it"
