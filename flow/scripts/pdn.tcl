@@ -404,11 +404,20 @@ puts "$strap_count pad straps"
 # TopMetal2 and from any TopMetal2 that it does not touch.
 set extension_count 0
 set top2_rects {}
+set top2_vias {}
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [$box getTechLayer] eq $top2} {
         lappend top2_rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getName]]
+      } elseif {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {$via ne "NULL" && [$via getTopLayer] eq $top2} {
+          lappend top2_vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getName]]
+        }
       }
     }
   }
@@ -467,7 +476,20 @@ foreach net_name {VDD VSS} {
         continue
       }
       odb::dbSBox_create $swire $top2 {*}$piece STRIPE
-      via_array $swire [list $ring_x0 $y0 $ring_x1 $y1] 0.5
+      # Where pdngen already joins a TopMetal2 shape of the net to this ring side with cuts of
+      # its own, the piece overlaps that shape and needs none: a second array offset over the
+      # first broke the TopVia2 width and spacing rules at 1,364 cuts (TV2.a, TV2.b, run 027).
+      set joined 0
+      foreach via_box $top2_vias {
+        lassign $via_box vx0 vy0 vx1 vy1 owner
+        if {$owner eq $net_name && $vx0 < $ring_x1 && $vx1 > $ring_x0 && $vy0 < $y1 && $vy1 > $y0} {
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        via_array $swire [list $ring_x0 $y0 $ring_x1 $y1] 0.5
+      }
       incr extension_count
       puts [format "stripe end %s %s at y %.2f um, %.2f um long" $net_name $end \
         [expr {double($y0) / $dbu}] [expr {double($px1 - $px0) / $dbu}]]
