@@ -7,17 +7,20 @@ after a trigger streams them to a host, oldest first, over a 16-bit source-synch
 capture port at 57.5 MHz. The host configures it over SPI. The core runs at 115 MHz in a
 68-pad ring with nine SRAM macros.
 
-![Final layout of run 017](doc/images/gomti_tcu_layout.png)
+<img src="doc/images/gomti_tcu_layout_run027.png" alt="Final layout of run 027" width="400">
 
-**Status: not signed off.** A whole `make signoff` has run to the end on the frozen RTL
-(run 017): synthesis, floorplan, power grid, placement, scan, clock tree, routing, the ECO
-stage, the GDS with seal ring and fill, every check of the sign-off command in both modes at
-all three corners, the own checks and the unit tests. Its verdict is SIGNOFF FAIL: 18 checks
-pass. Since then the bench fault of the gate-level run, the fill spacing of the GDS stage and a
-fault entry are fixed, and gatesim, drc and faults pass when run again (runs 017 and 020). The
-misses left (setup at the slow corner, the shift hold at `trig_in`, one routing short, a few
-electrical pins and one register's shift port skew) stand in `signoff/pending` with their
-figures and causes.
+Final layout of run 027, the whole run from a clean checkout.
+
+**Status: not signed off, and not released.** Release 1.0 is not marked: sign-off is not
+SIGNOFF PASS. Run 027 ran `make signoff` from a clean checkout of commit 030725f (the frozen
+RTL of commit aaab9db); the checkout was moved forward before its routing stage to 0886f26
+(repair on global routes) and before its ECO to 5e768e1, and after the ECO's first round to
+b9d3f80 for a second round (runs/ has the record of what ran at which commit). Its verdict is
+SIGNOFF FAIL. Run 028 then took run 027's final database through a third ECO round (commit
+40f32fa) and ran sign-off's timing, parasitics, routing, netlist, power and IR checks on it, not
+DRC or LVS. The flow now has that third round, and its grid stage a fix for run 027's DRC; no
+whole run of the present flow has been made. What is open stands in `signoff/pending` with
+its figure and cause.
 
 **RTL freeze.** The RTL is frozen from the commit that declares it here and in the
 specification (Floorplan, RTL freeze); its RTL was that of commit 02f39e6, and is now that
@@ -28,35 +31,34 @@ square. A later RTL change needs a reason from a report, a review finding or a f
 ## Targets and results
 
 Figures at the slow corner include 5% derates early and late, 250 ps of setup uncertainty,
-scan flops and clock gates. Figures of run 017 are the sign-off command's, on extracted
-wires, one corner a session. Figures before routing rest on placement parasitics and are
-estimates, not sign-off figures.
+scan flops and clock gates. Sign-off's figures are on extracted wires, one corner a session.
+Run 027 is the whole run (sign-off at commit b9d3f80's flow on the database of the ECO's second
+round); run 028 is its third ECO round under the checks named. Figures of run 017 (the last
+whole run before this closure) are given where they show the change.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner, placed, func | 8.695 ns; WNS no worse than -0.43 ns at placement | WNS -0.12 ns, TNS -0.47 ns, ideal clocks | 009 |
-| Core clock, routed, func setup | no negative slack at any corner | slow -3.12 ns (548 of 20,802 endpoints, hold delay cells on SRAM data paths); typical +1.59 ns; fast +3.77 ns | 017 |
-| Hold, routed | no negative slack | func +0.134 / +0.072 / +0.008 ns at slow / typical / fast; shift -0.092 ns at slow (2 endpoints at `trig_in`), +0.071 / +0.008 ns | 017 |
-| Scan shift | 40 ns | setup +7.69 ns at slow; all eight chains shift intact (own check `scan-shift`) | 017 |
-| Clocks | clock pin slew 150 ps at typical; port registers within 0.6 ns (RMII) and 1.2 ns (shift) of the mean | 51 ps; RMII within 0.6 ns; in shift one register, the divider's falling-edge flop, 1.50 ns after the mean | 017 |
-| Port idle cycles in the workload drain | 0 | 0 | bench `workload` |
-| Capture port at the pins | 7 ns setup, 2 ns hold | 9.39 ns setup, 4.80 ns hold at the slow corner, routed | 017, own check `capture-phase` |
-| Cells | about 31,000 placed (the plan's estimate) | 58,351 synthesized (sign-off's count), 80,408 placed with tie, tree, repair and antenna cells (fill excluded) | 017 |
-| Merge key width | 28 to 40, nearest to 31,000 cells | 28 | 009 |
-| Die | square, 52% starting utilization | 2,780 um die (7,728,400 um2), 2,056.32 um core, 50.8% at the floorplan, 62.8% with macros after the ECO | 016, 017 |
-| Global route | no overflow | 0 overflow | 016, 017 |
-| Detailed route | no marker | 0 after 12 passes (run 016); run 017: 3 after 30 passes, 1 short after the ECO | 016, 017 |
-| Antenna | no violation | none (the ECO repairs again after its routes) | 017 |
-| DRC | no marker | 0 on the GDS of run 017's final database with the fill fixed (run 020; 895 markers inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted); run 017's own GDS had 518, all fill spacing | 017, 020 |
-| LVS | clean | one short (the routing short); all else matches | 017 |
-| Power at the workload window | figure only | 75.5 mW: 45.1 mW core, 30.4 mW pads | 017 |
-| Static IR drop | 1.6% at the power-virus power | VDD 0.18%, VSS 0.15% at 45.1 mW of core power, fed at every core supply pad; maps `doc/images/ir_VDD_run017.png`, `ir_VSS_run017.png`, hot spots east of the centre (VDD, 1,985 um, 1,615 um) and at the centre (VSS); before the pad straps 0.30% (run 015, `ir_VDD.png`, `ir_VSS.png`) | 015, 017, own check `ir-maps` |
-| Crossings | every crossing listed and safe by structure | 7,576 crossings, 0 unlisted | 017 |
-| Equivalence, RTL to netlist | equal | pass (scan enable at 0) | 017 |
-| Testbench | every run passes | 12 of 12 runs | 017 |
-| Gate-level runs | every run passes | 24 of 24 on the synthesized and final netlists of run 017 with the fixed bench; before the fix 11 seed2 runs of the final netlist failed on a bench fault | 017 |
-| Coverage | 90% lines and branches | 98.5% lines, 97.9% branches | 017 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | 017 |
+| Func setup, slow corner | no negative slack | -0.95 ns, 29 of 20,807 endpoints (run 027: -2.89 ns, 41; run 017: -3.12 ns, 548), nets round the ring RAMs | 028, 027, 017 |
+| Func setup, typical and fast | no negative slack | +1.70 ns and +3.89 ns | 027 |
+| Hold, both modes, every corner | no negative slack | worst +0.045 ns (fast); shift hold at slow +0.10 ns (run 017: -0.092 ns at `trig_in`) | 027, 028 |
+| Scan shift | 40 ns | setup +6.75 ns at slow | 027 |
+| Clocks | clock pin slew 150 ps at typical; port registers near their mean arrival | pass; the divider's falling-edge flop is within the shift window (run 017: 1.50 ns against 1.2) | 027, 028 |
+| Clock tree targets | clk skew 0.8 ns (func), 1.0 ns (shift) at slow; 0.6 ns clock-path transition | leaves of clk 2.73 to 3.22 ns on global routes after balancing (run 017's tree: 2.92 to 4.26); worst clock-path slew 0.42 ns at slow (own check clock-slew, run 027) | 027 |
+| Electrical | Liberty's and the SDC's limits | 12 slew, 1 capacitance and 4 fan-out pins over at slow (run 027: 22, 3, 4; run 017: 74 slew, 38 capacitance); spi_miso's pad now within its 9.5 pF rating | 028, 027 |
+| Parasitics | every loaded net extracted | pass (run 027: 630 nets whose names equalled their buffers', fixed) | 028 |
+| Cells | about 31,000 placed (the plan's estimate) | 58,093 synthesized (sign-off's count); 79,309 placed: 53,712 logic, 6,820 tie, 5,732 tree, 1,754 hold, 11,183 repair, 293 antenna cells (run 017: 4,498 hold) | 027 |
+| Die | fixed at the RTL freeze | 2,780 um square (7,728,400 um2), core 2,056.32 um, 62.8% utilization | 027 |
+| Detailed route | no marker | 0 after 11 passes (44 min); no short (run 017: one short) | 027 |
+| Antenna | no violation | pass | 027 |
+| DRC | no marker | 1,364 TopVia2 markers (TV2.a, TV2.b) at the grid stage's stripe-end arrays; fixed in the grid stage, not yet run | 027 |
+| LVS | clean | clean | 027 |
+| Power, IR | figure only; 1.6% at the power-virus power | not measured on run 027 (its netlist's name clash stopped the workload run); run 017: 75.5 mW, 0.18% VDD | 017 |
+| Testbench | every run passes | 12 of 12, the workload run now with all CAN channels started together | 027 |
+| Coverage | 90% lines and branches | 98.5% lines, 97.9% branches | 027 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 15 of 20 (75%); every survivor argued in the specification, Verification | 027 |
+| Workload window | the power-virus case | every channel at 99.9% (CAN) or 100% of its bus maximum, 364 of 364 filter hits, 0 idle port cycles | bench `workload` |
+| Equivalence, structure, crossings | equal; safe by structure | pass | 028 |
+| Timing correlation | the flow's extraction within a few percent of sign-off's | the five worst endpoints equal to the picosecond (run 017's ECO read 0.65 ns optimistic) | 025, 028 |
 
 The cell count is about twice the plan's estimate (see the specification, Units).
 
@@ -119,13 +121,27 @@ capture port's timing at the pins instead.
 ## Closed and open
 
 Closed: the interface and specification; the ring and merge protocol, model-checked in
-Murphi with each counterexample a testbench case; the RTL of every unit, now frozen; the
-testbench with its twelve runs, coverage and mutants; the constraints of both modes; the flow
-from synthesis to the GDS, with early sign-off and the floorplan check in CI; a whole sign-off
-run of the frozen RTL.
+Murphi; the RTL, frozen, with one change since the freeze (the filter engine's search order)
+for the failing workload case of all CAN channels started together; the testbench with its
+twelve runs, coverage and mutants, every survivor argued; the constraints of both modes with
+per-port board loads and a clock-path transition limit; a clock tree balanced on global routes
+with the SRAM clocks ahead of the registers, which took the hold delay cells from 4,498 (run
+017) to 1,754; hold repair that keeps off setup-critical nets; the ECO's timing equal to
+sign-off's; routing without marker or short; LVS; the BIST run on the final netlist; the
+hand-off views; the integration notes.
 
-Open, each in `signoff/pending` with its figure: setup at the slow corner, the shift hold at
-`trig_in`, one routing short (also the one LVS short), the electrical pins behind
-hold delay cells and the `spi_miso` pad's load, and one register's shift port skew. The
-routing check's `top_layer` item counts the bond pad ports of the pad ring; it stands under a
-`tool:` row, and the own check `signal-layers` takes its place for the wiring.
+Open, each in `signoff/pending` with its figure and cause:
+
+- func setup at the slow corner, -0.95 ns after the third ECO round (run 028): the ring
+  controllers' logic lies north of their ring RAMs and each macro's pins on its south edge,
+  so their data nets route round the macros;
+- electrical: 12 slew, 1 capacitance and 4 fan-out pins at slow (nets round the ring RAMs,
+  the constant test_mode pad net, and gated clock roots that the tree stage split into 9 or
+  10 groups);
+- DRC: run 027's TopVia2 markers, fixed in the grid stage and not yet through a whole run;
+- the routing check's `top_layer` item counts the bond pad ports of the pad ring; it stands
+  under a `tool:` row, and the own check `signal-layers` takes its place for the wiring.
+
+Power and static IR were last measured whole in run 017 (75.5 mW, 0.18% on VDD); the IR maps
+after the grid changes and the release run of `make signoff` from a clean checkout of the
+present flow are still to be made.
