@@ -193,27 +193,39 @@ Metal1 rail the top metals do not reach. The worst VSS pin is the same case as b
 via stack. The stripe ends alone, with 4.8 um stripes, gave
 1.87 mV (VDD) and 1.61 mV (VSS).
 
-After the next whole run
-------------------------
+After the next run
+------------------
 
-**To be filled in from the next whole sign-off run, which takes this grid:** the sign-off's
-figures per rail, the worst pins and the IR maps.
+Run 028 (the third ECO round on run 027's final database; sign-off's power and IR checks on it)
+took this grid together with the via stacks two cuts wide of run 023. It measured 46.3 mW of
+core power in the workload window, whose workload now starts all CAN channels together. Maps
+``doc/images/ir_VDD_run028.png`` and ``ir_VSS_run028.png`` (own check ir-maps):
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
      - Run 017
-     - Next whole run
-     - Worst pin, next whole run
+     - Run 028
+     - Hot regions, run 028
    * - VDD
-     - 2.15 mV (0.18%)
-     - *pending*
-     - *pending*
+     - 2.15 mV (0.18%) at 45.1 mW
+     - 2.27 mV (0.19%; 0.24% at 1.25 times the power) at 46.3 mW
+     - north-centre, x 900 to 1,100 and 1,400 to 1,500 um, y 1,700 to 1,900 um
    * - VSS
      - 1.74 mV (0.15%)
-     - *pending*
-     - *pending*
+     - 2.36 mV (0.20%; 0.25% at 1.25 times the power)
+     - north-centre, x 1,000 to 1,100 and 1,400 to 1,600 um, y 1,700 to 1,900 um
+
+Both rails stay far inside the 1.6% (2% at 1.25 times the power). The drop did not fall as the
+estimate above gave: the stacks to the rails went from the stripe's width to two cuts in the
+same run (about 0.3 mV by hand estimate, run 023), the power rose by 1.2 mW, and 46 of the 49
+stripe-end arrays sat offset over pdngen's own cuts on the ring sides (the TopVia2 DRC markers
+of run 027), which the grid stage no longer draws; their pieces join the ring through the
+overlapping shapes of the net. The hot regions now lie in the north centre, the farthest from
+the west and east pads and above the ring RAMs' row. No local strap or via array has been
+added for them, since the drop is a seventh of the limit, and no whole run with the corrected
+grid has been made.
 
 Not run here: the whole flow, DRC and LVS of the new grid (only the TopMetal2 spacing check
 ran), and the drop at the power-virus power itself, since both figures above are at the
