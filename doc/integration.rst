@@ -431,6 +431,10 @@ full load (README, Targets and results).
    * - Static drop on VSS
      - 1.74 mV (0.15%)
 
+Run 028, on the present grid and with the workload run that starts all CAN channels together,
+measured 46.3 mW of core power in its window and a static drop of 2.27 mV (0.19%) on VDD and
+2.36 mV (0.20%) on VSS; it is not a signed-off layout.
+
 The static analysis leaves out the pads' own current and does not analyse IOVDD and IOVSS.
 The workload run did not reach the specification's estimate of the power-virus power
 (130 mW, Gomti-TCU specification, Power grid), so size the board's supplies for that
