@@ -43,7 +43,7 @@ whole run before this closure) are given where they show the change.
 | Hold, both modes, every corner | no negative slack | worst +0.045 ns (fast); shift hold at slow +0.10 ns (run 017: -0.092 ns at `trig_in`) | 027, 028 |
 | Scan shift | 40 ns | setup +6.75 ns at slow | 027 |
 | Clocks | clock pin slew 150 ps at typical; port registers near their mean arrival | pass; the divider's falling-edge flop is within the shift window (run 017: 1.50 ns against 1.2) | 027, 028 |
-| Clock tree targets | clk skew 0.8 ns (func), 1.0 ns (shift) at slow; 0.6 ns clock-path transition | leaves of clk 2.73 to 3.22 ns on global routes after balancing (run 017's tree: 2.92 to 4.26); worst clock-path slew 0.42 ns at slow (own check clock-slew, run 027) | 027 |
+| Clock tree targets | clk skew 0.8 ns (func), 1.0 ns (shift) at slow; 0.6 ns clock-path transition | func skew 1.06 ns at slow over 9,257 registers, 2.54 to 3.60 ns, a miss (run 017: 2.11 ns); SRAM clock pins 0.48 ns ahead of the registers' mean (target 0.6); worst clock-path slew 0.42 ns at slow, none over (own checks layout-figures and clock-slew) | 028 |
 | Electrical | Liberty's and the SDC's limits | 12 slew, 1 capacitance and 4 fan-out pins over at slow (run 027: 22, 3, 4; run 017: 74 slew, 38 capacitance); spi_miso's pad now within its 9.5 pF rating | 028, 027 |
 | Parasitics | every loaded net extracted | pass (run 027: 630 nets whose names equalled their buffers', fixed) | 028 |
 | Cells | about 31,000 placed (the plan's estimate) | 58,093 synthesized (sign-off's count); 79,309 placed: 53,712 logic, 6,820 tie, 5,732 tree, 1,754 hold, 11,183 repair, 293 antenna cells (run 017: 4,498 hold) | 027 |
@@ -52,12 +52,13 @@ whole run before this closure) are given where they show the change.
 | Antenna | no violation | pass | 027 |
 | DRC | no marker | 1,364 TopVia2 markers (TV2.a, TV2.b) at the grid stage's stripe-end arrays; fixed in the grid stage, not yet run | 027 |
 | LVS | clean | clean | 027 |
-| Power, IR | figure only; 1.6% at the power-virus power | not measured on run 027 (its netlist's name clash stopped the workload run); run 017: 75.5 mW, 0.18% VDD | 017 |
+| Power, IR | figure only; 1.6% at the power-virus power | 46.3 mW of core power in the workload window; static drop 2.27 mV (0.19%) on VDD, 2.36 mV (0.20%) on VSS; maps `doc/images/ir_VDD_run028.png`, `ir_VSS_run028.png` (run 017: 45.1 mW, 0.18% and 0.15%) | 028, 017 |
 | Testbench | every run passes | 12 of 12, the workload run now with all CAN channels started together | 027 |
 | Coverage | 90% lines and branches | 98.5% lines, 97.9% branches | 027 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 15 of 20 (75%); every survivor argued in the specification, Verification | 027 |
 | Workload window | the power-virus case | every channel at 99.9% (CAN) or 100% of its bus maximum, 364 of 364 filter hits, 0 idle port cycles | bench `workload` |
-| Equivalence, structure, crossings | equal; safe by structure | pass | 028 |
+| Equivalence, structure, crossings, gate-level runs | equal; safe by structure; every run passes | pass; gatesim 24 of 24 | 028 |
+| Own checks | each passes | on run 028: scan-shift, four-state, BIST on the final netlist (9 of 9 macros), IR maps pass; layout-figures fails on the clk skew above; on run 027 the netlist checks stopped on the name clash | 028, 027 |
 | Timing correlation | the flow's extraction within a few percent of sign-off's | the five worst endpoints equal to the picosecond (run 017's ECO read 0.65 ns optimistic) | 025, 028 |
 
 The cell count is about twice the plan's estimate (see the specification, Units).
