@@ -59,8 +59,8 @@ into the flow (commit ad80236), so that a whole run from a clean checkout runs t
 A second partial sign-off on the same database (``--only gatesim,equiv,rtl,structure,crossings,
 power,ir,faults``, 8 threads) passed structure, equivalence, crossings, power (46.3 mW of core
 power in the workload window), gate-level runs (24 of 24), rtl and IR (2.27 mV on VDD, 2.36 mV
-on VSS); these had stopped on run 027's name clash. The own checks on it: scan-shift,
+on VSS) and faults (4 of 4); these had stopped on run 027's name clash. The own checks on it: scan-shift,
 four-state on the netlist, the BIST run on the final netlist (9 of 9 macros) and the IR maps
-pass; clock-slew measured every tree pin in both modes, worst 0.42 ns at slow, none over 0.6;
+pass; clock-slew passes, measuring every tree pin in both modes at every corner, worst 0.42 ns at slow against 0.6;
 layout-figures fails: the clk skew at slow in func is 1.06 ns over 9,257 registers (2.54 to
 3.60 ns, the latest a lockup latch) against the specification's 0.8 ns (run 017: 2.11 ns).

@@ -57,8 +57,8 @@ whole run before this closure) are given where they show the change.
 | Coverage | 90% lines and branches | 98.5% lines, 97.9% branches | 027 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 15 of 20 (75%); every survivor argued in the specification, Verification | 027 |
 | Workload window | the power-virus case | every channel at 99.9% (CAN) or 100% of its bus maximum, 364 of 364 filter hits, 0 idle port cycles | bench `workload` |
-| Equivalence, structure, crossings, gate-level runs | equal; safe by structure; every run passes | pass; gatesim 24 of 24 | 028 |
-| Own checks | each passes | on run 028: scan-shift, four-state, BIST on the final netlist (9 of 9 macros), IR maps pass; layout-figures fails on the clk skew above; on run 027 the netlist checks stopped on the name clash | 028, 027 |
+| Equivalence, structure, crossings, gate-level runs | equal; safe by structure; every run passes | pass; gatesim 24 of 24; planted faults 4 of 4 | 028 |
+| Own checks | each passes | on run 028: scan-shift, four-state, clock-slew, BIST on the final netlist (9 of 9 macros), IR maps pass; layout-figures fails on the clk skew above; on run 027 the netlist checks stopped on the name clash | 028, 027 |
 | Timing correlation | the flow's extraction within a few percent of sign-off's | the five worst endpoints equal to the picosecond (run 017's ECO read 0.65 ns optimistic) | 025, 028 |
 
 The cell count is about twice the plan's estimate (see the specification, Units).
