@@ -83,7 +83,12 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # placement
-export PLACE_DENSITY = 0.62
+# The cells fill 39% of the free core at placement. At a target density of 0.62 the placer packed
+# the logic bands between the ring RAM rows to 0.75, and the tree, scan and repairs took them to
+# 0.95 to 1.0 in 100 um bins, so that the ECO's buffers were legalized up to 146 um from their
+# drivers and its reroutes detoured round the full bins (run 029). At 0.48 no bin passes 0.6 at
+# placement or 0.9 after the tree, for 11% more wire.
+export PLACE_DENSITY = 0.48
 
 # clock tree
 # Liberty's fan-out limit of 8 holds on clock nets too.

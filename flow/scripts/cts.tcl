@@ -153,6 +153,18 @@ proc load_groups {points diameter} {
     [load_groups [lrange $sorted $half end] $diameter]]
 }
 
+# Groups for a net over the fan-out limit: grouped by the cluster diameter, that net still
+# drove 9 or 10 new buffers where its loads lay far apart (four gated clock roots in run 028),
+# so the diameter is doubled until at most 8 groups remain, or the groups span the die.
+proc capped_groups {points diameter} {
+  set groups [load_groups $points $diameter]
+  while {[llength $groups] > 8 && $diameter < 10000000} {
+    set diameter [expr {2 * $diameter}]
+    set groups [load_groups $points $diameter]
+  }
+  return $groups
+}
+
 # Sort a load of a clock net: a register or macro clock pin, a tree cell (buffer or clock gate),
 # a dummy load of the tree builder, or anything else, which keeps the net as it is.
 proc clock_load {iterm} {
@@ -208,8 +220,9 @@ foreach {net driver loads} [clock_nets] {
 # choose the nets and the loads to split, once for the fan-out and the branches, and once more
 # for the buffers that the first round hangs on a net
 set split_buffers 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   set chosen {}
+  set capped {}
   set counts [dict create fan-out 0 branch 0 tree 0]
   set wide_roots {}
   set nets [clock_nets]
@@ -218,6 +231,7 @@ for {set round 0} {$round < 3} {incr round} {
     set trees [dict get $loads tree]
     if {[llength $registers] + [llength $trees] + [llength [dict get $loads dummy]] > 8} {
       dict set chosen [$net getName] [concat $registers $trees [dict get $loads dummy]]
+      dict set capped [$net getName] 1
       dict incr counts fan-out
     } elseif {[llength $registers] && [llength $trees]} {
       dict set chosen [$net getName] $registers
@@ -244,7 +258,12 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   dict for {name points} $chosen {
-    foreach group [load_groups $points $split_diameter] {
+    if {[dict exists $capped $name]} {
+      set groups [capped_groups $points $split_diameter]
+    } else {
+      set groups [load_groups $points $split_diameter]
+    }
+    foreach group $groups {
       lassign [box_of $group] x0 y0 x1 y1
       set pins [lmap point $group { sta::find_pin [[lindex $point 0] getName /] }]
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clkbuf_split \
@@ -257,6 +276,15 @@ for {set round 0} {$round < 3} {incr round} {
     [dict size $wide_roots] trees with a wide leaf"
 }
 puts "$split_buffers buffers split the clock nets"
+set over 0
+foreach {net driver loads} [clock_nets] {
+  if {[llength [dict get $loads register]] + [llength [dict get $loads tree]] \
+      + [llength [dict get $loads dummy]] > 8} {
+    puts "clock net over the fan-out limit after splitting: [$net getName]"
+    incr over
+  }
+}
+puts "$over clock nets over the fan-out limit after splitting"
 
 # legal placement of the tree
 detailed_placement

@@ -167,12 +167,14 @@ foreach port [$block getBTerms] {
 }
 
 # electrical repair
-# The functional constraints hold scan_en at 0, and repair leaves a constant net alone, so the
-# case is lifted while its fan-out tree is built.
+# The functional constraints hold scan_en and test_mode at 0, and repair leaves a constant net
+# alone, so the cases are lifted while their fan-out trees are built. Left constant, the
+# test_mode pad drove its 13 loads over 2 mm of unbuffered wire, a 1.9 ns ramp at the pad's
+# output at the slow corner (run 028).
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # legal placement
 detailed_placement
