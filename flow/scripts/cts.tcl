@@ -81,6 +81,40 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Put each clock gate beside the root buffer of its tree. The builder places the root among the
+# gate's registers, and where they lie on both sides of a ring RAM it stood across the macro from
+# the gate: three sg13g2_slgcp_1 drove 0.19 pF round a macro, 1.2 to 1.7 ns edges on the clock
+# path and 1.4 ns of skew into their registers at the slow corner (run 029, density 0.48). The
+# gate's clock input, driven by a tree buffer, takes the distance instead.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$root getMaster] getName]]} {
+    continue
+  }
+  set gate_box [$inst getBBox]
+  set root_box [$root getBBox]
+  if {abs([$gate_box xMin] - [$root_box xMin]) + abs([$gate_box yMin] - [$root_box yMin]) <= 30000} {
+    continue
+  }
+  $inst setLocation [$root_box xMin] [$root_box yMin]
+  $inst setPlacementStatus PLACED
+  incr gates_moved
+}
+detailed_placement
+puts "$gates_moved clock gates moved beside their tree's root"
+
 # Buffer each clock pad's core-side output at the pad. The kit's input pad drives its net weakly:
 # into the tree's two root buffers and their wire, clk's pad gave a 0.55 ns edge at the slow
 # corner, and spi_sclk's pad, whose net runs to its test mux, 0.65 ns (run 017), over the 0.6 ns
