@@ -92,8 +92,8 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_2_cts.odb $(FLOW_DIR)/scripts/cts_shift.t
 
 # ECO on the routed database in three rounds, each on the wires and extraction of the one
 # before: the first repairs what routing changed, the next ones what the previous round's own
-# routes changed (runs 027 and 028: func setup at slow -1.64, -2.89 and -0.95 ns after the three
-# rounds of that run's scripts). The last writes the final database, DEF and netlist.
+# routes changed (func setup at slow after each round: runs 027 and 028 -1.64, -2.89 and
+# -0.95 ns at a placement density of 0.62; run 030 -0.29, -0.11 and +0.04 ns at 0.48).
 ECO_SCRIPTS = $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/hold.tcl $(STAGE_SCRIPTS)
 $(BUILD_DIR)/6_eco1.odb: $(BUILD_DIR)/6_route.odb $(ECO_SCRIPTS)
 	set -o pipefail; ECO_IN=$(BUILD_DIR)/6_route.odb ECO_OUT=$(BUILD_DIR)/6_eco1 ECO_TAG=$(BUILD_DIR)/6_eco \
@@ -103,9 +103,15 @@ $(BUILD_DIR)/6_eco2.odb: $(BUILD_DIR)/6_eco1.odb $(ECO_SCRIPTS)
 	set -o pipefail; ECO_IN=$(BUILD_DIR)/6_eco1.odb ECO_OUT=$(BUILD_DIR)/6_eco2 ECO_TAG=$(BUILD_DIR)/6_eco2 \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/7_eco2.log
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco2.odb $(ECO_SCRIPTS)
-	set -o pipefail; ECO_IN=$(BUILD_DIR)/6_eco2.odb ECO_OUT=$(BUILD_DIR)/6_final ECO_TAG=$(BUILD_DIR)/6_eco3 \
+$(BUILD_DIR)/6_eco3.odb: $(BUILD_DIR)/6_eco2.odb $(ECO_SCRIPTS)
+	set -o pipefail; ECO_IN=$(BUILD_DIR)/6_eco2.odb ECO_OUT=$(BUILD_DIR)/6_eco3 ECO_TAG=$(BUILD_DIR)/6_eco3 \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/7_eco3.log
+
+# The last misses of the third round, fixed by resizing cells where they stand (run 031), routed
+# by the ECO's routing step; it writes the final database, DEF and netlist.
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco3.odb $(FLOW_DIR)/scripts/eco_final.tcl $(ECO_SCRIPTS)
+	set -o pipefail; ECO_IN=$(BUILD_DIR)/6_eco3.odb ECO_OUT=$(BUILD_DIR)/6_final ECO_TAG=$(BUILD_DIR)/6_eco4 \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/eco_final.tcl 2>&1 | tee $(BUILD_DIR)/logs/7_eco4.log
 
 # GDS of the final database, with the seal ring and fill
 # KLayout exits with 0 after a script error, so the log is read for one.
