@@ -10,15 +10,17 @@
 # - each driver of a clock net whose pin is over 0.55 ns, under the 0.6 ns clock-path limit and
 #   the macros' own 0.595 ns, becomes a sg13g2_buf_16;
 # - func setup at slow is repaired by sizing up and pin swaps alone, to a 0.1 ns margin;
-# - hold at both corners is then repaired as in the rounds, under the same setup margin.
+# - hold at both corners is then repaired as in the rounds, under the same setup margin, and
+#   hold in shift by the rounds' own shift step (without it, the sizing left a shift hold miss
+#   of -0.06 ns at the fast corner in a trial on run 031's database).
 # The changes are then routed by the ECO's own routing step, extracted and reported.
 set ::env(ECO_STEP) none
 source $::env(FLOW_DIR)/scripts/eco.tcl
 
-set eco_in_spef [file rootname $eco_in].spef
 set clock_slew_bound 0.55
 set sizing_margin 0.1
 
+run_step extract_route
 set ::stage_corners {slow fast}
 source $::env(FLOW_DIR)/scripts/load.tcl
 read_db $eco_in
@@ -27,7 +29,7 @@ write_cells $routed_cells
 set cells [read_cells $routed_cells]
 drop_wires
 read_mode $::env(SDC_FILE)
-read_extracted $eco_in_spef
+read_extracted $spef_route
 report_figures "func mode, final ECO, routed and extracted"
 
 # clock nets: strengthen the driver of each net with a pin over the bound
@@ -58,7 +60,7 @@ foreach pin [get_pins -hierarchical *] {
 }
 puts "[dict size $strengthened] clock drivers strengthened"
 # The resizer stops on the changed nets' mixed parasitics (EST-0104) unless they are read again.
-read_extracted $eco_in_spef
+read_extracted $spef_route
 
 # setup by sizing alone, then hold as in the rounds
 set held [hold_capture_pads 1]
@@ -67,9 +69,11 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin $::env(HOL
 release $held
 legalize_changed $cells
 report_figures "func mode after the final ECO's sizing"
-write_cells $repaired_cells
+write_func_slack $func_slack $::env(FUNC_GUARD_NS)
+write_db ${eco_tag}_func.odb
 
-# route, extract and report, as a round does
+# shift hold, then route, extract and report, as a round does
+run_step shift
 run_step route
 run_step extract_final
 foreach mode {func shift} {
