@@ -440,6 +440,14 @@ of at least 2.4 mm, so the die is set by the core.
 Macros keep the N or FS orientation. Over the macros only Metal5 is free for signals, so
 vertical signal routes use the centre channel and the gaps.
 
+The cells take about 39% of the free core at placement, and the placer spreads them to a
+target density of 0.48. At 0.62 the logic bands were packed to 0.75 at placement and 0.95 to
+1.0 after the clock tree, scan and repairs, so that the ECO found no free site near a driver
+and its reroutes detoured round the full bins; at 0.48 no 100 um bin passes 0.9 after the
+tree, for 11% more wire (run 029). Each clock gate stands beside the root buffer of its tree,
+since a gate whose registers lie on both sides of a ring RAM otherwise drove its root across
+the macro.
+
 RTL freeze
 ~~~~~~~~~~
 
