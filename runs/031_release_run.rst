@@ -76,5 +76,65 @@ equivalence, structure, crossings, antenna, parasitics, the bench, coverage and 
 Sign-off of the final database
 ------------------------------
 
-Sign-off of the final ECO stage's database began at 07:45 UTC; its verdict is added to this
-record when it ends.
+Make ran the final ECO stage (19 min; the same figures as the trial, line for line), the GDS
+(4 min), sign-off (72 min, DRC 69 min of it) and the own checks and unit tests (about 20 min),
+from 07:24 to about 09:15 UTC. The own checks of clock-slew and layout-figures had also been
+run once by hand on the same sign-off outputs while DRC ran, with the same results.
+
+**SIGNOFF OPEN: 29 checks pass; open: routing (its top_layer item, under the 'tool:' row);
+not applicable: frozen, rebuilt, levels, record.** Only SIGNOFF PASS is signed off, so this
+run is not signed off, and ``signoff run --release`` was not run (nothing may be open).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or figure (``build/signoff/full/report.json`` of the clone)
+     - Run 031
+   * - func setup at slow / typical / fast
+     - +0.106 / +3.368 / +3.772 ns
+   * - hold, worst of both modes and every corner
+     - +0.050 ns (shift, fast); func at fast +0.051 ns
+   * - shift setup at slow
+     - +7.413 ns
+   * - electrical, clocks, parasitics, corners, sdc, constrained, exceptions
+     - pass
+   * - DRC
+     - 0 markers; Metal2 density 36.25% (kit: at least 35%)
+   * - LVS, antenna, router markers
+     - clean, pass, 0
+   * - placed cells (sign-off's count), utilization, wire
+     - 80,897, 63.5%, 5.88 m
+   * - cells by class (scripts/cell_classes.tcl)
+     - 53,739 logic, 6,819 tie, 5,974 tree, 2,446 hold, 11,785 repair, 319 antenna
+   * - power at the workload window, typical corner
+     - 80.1 mW: core 49.5 mW (clock 25.0, sequential 16.9, SRAMs 4.3 mW), pads 30.7 mW
+   * - static IR drop
+     - VDD 2.86 mV (0.24%), VSS 2.91 mV (0.24%); hot spot at (1620, 1856) um, north-centre,
+       beside ring RAM 5's south-west corner
+   * - bench, coverage, mutants, gatesim, equivalence, rtl, structure, crossings, faults
+     - pass: 12 of 12 runs, 98.5% lines and 97.9% branches, 28 of 30 and 15 of 20 mutants,
+       24 of 24 gate-level runs, 4 of 4 planted faults
+
+Own checks: scan-shift (8 chains, 9,716 flops), four-state (RTL and netlist), clock-slew
+(worst 0.47 ns at slow, none over 0.6 ns), tm2-spacing, capture-phase (worst setup 10.11 ns at
+slow, worst hold 4.16 ns at fast, against 7 and 2 ns), IR maps, signal-layers and BIST on the
+final netlist (9 of 9 macros) pass. layout-figures fails:
+
+- clk skew at slow 1.091 ns in func over 9,257 registers (2.735 to 3.826 ns), target 0.8 ns;
+  1.468 ns in shift over 9,725, target 1.0 ns;
+- the latest registers are ring controller 4's waiting words behind their clock gate (3.83 ns,
+  the gate's clock input now carries the distance to its root) and, in shift, lockup latch 7
+  on the RMII test mux's branch (4.18 ns); the earliest are ring controller 3's write pointer
+  (2.74 ns);
+- the SRAM clock pins lead the registers' mean by 0.55 ns (target 0.6 ns).
+
+Setup and hold pass in both modes at every corner on the same database, so the skew now costs
+hold cells (2,446, against 1,754 in run 027) rather than timing.
+
+Hand-off views
+--------------
+
+``make views VIEWS_THREADS=2`` in the clone, on the final database: twelve views in
+``build/views/`` (GDS, LEF, netlists with and without supply pins, SPEF and Liberty per corner,
+SDC per mode), written in about 5 minutes. The read-back in OpenSTA: func setup +0.106 ns at
+slow, hold +0.051 ns (func) and +0.050 ns (shift) at fast, sign-off's figures.

@@ -29,3 +29,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cells,are
 027_release_run,2026-12-26,030725f..b9d3f80,sign-off (FAIL),-2.895,-22.42,0.045,0,1364,79503,1359011,"clean checkout moved to 0886f26 before route and 5e768e1 before ECO, second ECO round at b9d3f80; 15 checks pass; setup round ring RAM 4; name clash stopped netlist checks; TopVia2 DRC at stripe ends; LVS clean; 0 router markers"
 029_eco_round4_density,2026-12-26,46e3e14..9d6b61d,ECO round 4 + placement and tree trials,-1.30,-4.93,0.05,0,,,,"fourth ECO round on run 028: -0.95 to -1.30 ns, a new detour; ECO legalization moved cells up to 214 um in bins 0.9-1.0 full; target density 0.62 to 0.48 (fullest bin after the tree 0.99 to 0.89); clock gates moved beside their roots (3 gates drove 0.19 pF round a ring RAM); grid TopVia2 cuts measured 0/0 (run 027 grid 390/974)"
 030_density_run,2026-12-26,ad64947,sign-off (FAIL),0.036,0,0.047,0,1,81593,1402239,"placement density 0.48: ECO rounds -0.29, -0.11, +0.04 ns; setup and electrical pass; clocks port skew 1.75 ns in shift from a clock gate across a ring RAM from its root; DRC M2.j 34.44% (TopVia2 fixed); LVS clean; own checks clock-slew and layout-figures fail"
+031_release_run,2026-12-26,9d6b61d..7dbed75,sign-off (OPEN),0.106,0,0.050,0,0,80897,,"clean clone of 9d6b61d to the third ECO round (-0.078 ns at one endpoint, ring RAM 4 clock pins 0.93 ns), moved to 7dbed75 for the final ECO stage (sizing) and Metal2 fill; SIGNOFF OPEN: 29 pass, routing top_layer tool row open; own check layout-figures fails (clk skew 1.09 ns func, 1.47 ns shift)"

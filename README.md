@@ -7,20 +7,24 @@ after a trigger streams them to a host, oldest first, over a 16-bit source-synch
 capture port at 57.5 MHz. The host configures it over SPI. The core runs at 115 MHz in a
 68-pad ring with nine SRAM macros.
 
-<img src="doc/images/gomti_tcu_layout_run027.png" alt="Final layout of run 027" width="400">
+<img src="doc/images/gomti_tcu_layout_run031.png" alt="Final layout of run 031" width="400">
 
-Final layout of run 027, the whole run from a clean checkout.
+Final layout of run 031, the release candidate run.
 
-**Status: not signed off, and not released.** Release 1.0 is not marked: sign-off is not
-SIGNOFF PASS. Run 027 ran `make signoff` from a clean checkout of commit 030725f (the frozen
-RTL of commit aaab9db); the checkout was moved forward before its routing stage to 0886f26
-(repair on global routes) and before its ECO to 5e768e1, and after the ECO's first round to
-b9d3f80 for a second round (runs/ has the record of what ran at which commit). Its verdict is
-SIGNOFF FAIL. Run 028 then took run 027's final database through a third ECO round (commit
-40f32fa) and ran sign-off's timing, parasitics, routing, netlist, power and IR checks on it, not
-DRC or LVS. The flow now has that third round, and its grid stage a fix for run 027's DRC; no
-whole run of the present flow has been made. What is open stands in `signoff/pending` with
-its figure and cause.
+**Status: SIGNOFF OPEN; not signed off, and not released.** Run 031 ran `make signoff` from a clean checkout of commit 9d6b61d
+(the frozen RTL of commit aaab9db) through the third ECO round. Its first sign-off found one
+setup endpoint 0.078 ns short and ring RAM 4's clock pins over their slew limit, and run 030
+had found Metal2 below the kit's global density. The checkout was then moved forward to
+commit 7dbed75, which adds a final ECO stage that resizes cells where they stand and the GDS
+stage's larger Metal2 fill, and `make signoff` ran again in the same build folder: make ran
+only the final ECO stage, the GDS and sign-off (runs/ has the record of what ran at which
+commit). The figures below come from that sign-off, at commit 7dbed75, unless another run
+is named. Its verdict is SIGNOFF OPEN: 29 checks pass, and
+the one open item is the routing check's `top_layer`, which stands under a `tool:` row in
+`signoff/pending` (it counts the bond pads' ports as wires above Metal5). Only SIGNOFF PASS
+is signed off, so the design is not signed off and release 1.0 is not marked. The own check
+`layout-figures` fails on the project's clk skew targets, so `make signoff` fails as a
+whole.
 
 **RTL freeze.** The RTL is frozen from the commit that declares it here and in the
 specification (Floorplan, RTL freeze); its RTL was that of commit 02f39e6, and is now that
@@ -32,34 +36,35 @@ square. A later RTL change needs a reason from a report, a review finding or a f
 
 Figures at the slow corner include 5% derates early and late, 250 ps of setup uncertainty,
 scan flops and clock gates. Sign-off's figures are on extracted wires, one corner a session.
-Run 027 is the whole run (sign-off at commit b9d3f80's flow on the database of the ECO's second
-round); run 028 is its third ECO round under the checks named. Figures of run 017 (the last
-whole run before this closure) are given where they show the change.
+Run 031 is the release candidate run (final database of commit 7dbed75's final ECO stage on
+the third round of commit 9d6b61d); run 030 is the whole run at commit ad64947, and run 027
+the last whole run before the placement density change.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Func setup, slow corner | no negative slack | -0.95 ns, 29 of 20,807 endpoints (run 027: -2.89 ns, 41; run 017: -3.12 ns, 548), nets round the ring RAMs | 028, 027, 017 |
-| Func setup, typical and fast | no negative slack | +1.70 ns and +3.89 ns | 027 |
-| Hold, both modes, every corner | no negative slack | worst +0.045 ns (fast); shift hold at slow +0.10 ns (run 017: -0.092 ns at `trig_in`) | 027, 028 |
-| Scan shift | 40 ns | setup +6.75 ns at slow | 027 |
-| Clocks | clock pin slew 150 ps at typical; port registers near their mean arrival | pass; the divider's falling-edge flop is within the shift window (run 017: 1.50 ns against 1.2) | 027, 028 |
-| Clock tree targets | clk skew 0.8 ns (func), 1.0 ns (shift) at slow; 0.6 ns clock-path transition | func skew 1.06 ns at slow over 9,257 registers, 2.54 to 3.60 ns, a miss (run 017: 2.11 ns); SRAM clock pins 0.48 ns ahead of the registers' mean (target 0.6); worst clock-path slew 0.42 ns at slow, none over (own checks layout-figures and clock-slew) | 028 |
-| Electrical | Liberty's and the SDC's limits | 12 slew, 1 capacitance and 4 fan-out pins over at slow (run 027: 22, 3, 4; run 017: 74 slew, 38 capacitance); spi_miso's pad now within its 9.5 pF rating | 028, 027 |
-| Parasitics | every loaded net extracted | pass (run 027: 630 nets whose names equalled their buffers', fixed) | 028 |
-| Cells | about 31,000 placed (the plan's estimate) | 58,093 synthesized (sign-off's count); 79,309 placed: 53,712 logic, 6,820 tie, 5,732 tree, 1,754 hold, 11,183 repair, 293 antenna cells (run 017: 4,498 hold) | 027 |
-| Die | fixed at the RTL freeze | 2,780 um square (7,728,400 um2), core 2,056.32 um, 62.8% utilization | 027 |
-| Detailed route | no marker | 0 after 11 passes (44 min); no short (run 017: one short) | 027 |
-| Antenna | no violation | pass | 027 |
-| DRC | no marker | 1,364 TopVia2 markers (TV2.a, TV2.b) at the grid stage's stripe-end arrays; fixed in the grid stage, not yet run | 027 |
-| LVS | clean | clean | 027 |
-| Power, IR | figure only; 1.6% at the power-virus power | 46.3 mW of core power in the workload window; static drop 2.27 mV (0.19%) on VDD, 2.36 mV (0.20%) on VSS; maps `doc/images/ir_VDD_run028.png`, `ir_VSS_run028.png` (run 017: 45.1 mW, 0.18% and 0.15%) | 028, 017 |
-| Testbench | every run passes | 12 of 12, the workload run now with all CAN channels started together | 027 |
-| Coverage | 90% lines and branches | 98.5% lines, 97.9% branches | 027 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 15 of 20 (75%); every survivor argued in the specification, Verification | 027 |
+| Func setup, slow corner | no negative slack | +0.106 ns over 20,802 endpoints (third ECO round: -0.078 ns at one endpoint; run 030: +0.036 ns; run 027: -2.89 ns) | 031 |
+| Func setup, typical and fast | no negative slack | +3.37 ns and +3.77 ns | 031 |
+| Hold, both modes, every corner | no negative slack | worst +0.050 ns (shift, fast); func +0.051 ns at fast, +0.120 ns at slow | 031 |
+| Scan shift | 40 ns | setup +7.41 ns at slow | 031 |
+| Clocks | clock pin slew 150 ps at typical; port registers near their mean arrival | pass (run 030: port skew 1.75 ns in shift from a clock gate across a ring RAM from its root) | 031, 030 |
+| Clock tree targets | clk skew 0.8 ns (func), 1.0 ns (shift) at slow; SRAM clock pins 0.6 ns ahead; 0.6 ns clock-path transition | func skew 1.09 ns at slow over 9,257 registers (2.74 to 3.83 ns), a miss; shift 1.47 ns, a miss; SRAM clock pins 0.55 ns ahead of the registers' mean; worst clock-path slew 0.47 ns at slow, none over (own checks layout-figures and clock-slew) | 031 |
+| Electrical | Liberty's and the SDC's limits | pass, no pin over (third ECO round: ring RAM 4's clock pins at 0.93 ns; run 027: 22 slew, 3 capacitance, 4 fan-out pins) | 031 |
+| Parasitics | every loaded net extracted | pass | 031 |
+| Cells | about 31,000 placed (the plan's estimate) | 58,093 synthesized and 80,897 placed (sign-off's counts); by the project's classes (scripts/cell_classes.tcl): 53,739 logic, 6,819 tie, 5,974 tree, 2,446 hold, 11,785 repair, 319 antenna cells (run 027: 1,754 hold) | 031 |
+| Die | fixed at the RTL freeze | 2,780 um square (7,728,400 um2), core 2,056.32 um, 63.5% utilization; placement density 0.48 | 031 |
+| Detailed route | no marker | 0 markers; routing stage 30 min | 031 |
+| Antenna | no violation | pass | 031 |
+| DRC | no marker | 0 markers; Metal2 covers 36.25% of the die (run 030: 34.44% against the kit's 35%, fixed in the GDS stage's fill; run 027: 1,364 TopVia2 markers, fixed in the grid) | 031 |
+| LVS | clean | clean | 031 |
+| Power, IR | figure only; 1.6% at the power-virus power | 80.1 mW in the workload window at the typical corner, 49.5 mW of it in the core (clock 25.0, sequential 16.9, SRAMs 4.3 mW) and 30.7 mW in the pads; static drop 2.86 mV (0.24%) on VDD, 2.91 mV (0.24%) on VSS, maps `doc/images/ir_VDD_run031.png`, `ir_VSS_run031.png` (run 028: 0.19% and 0.20%) | 031 |
+| Testbench | every run passes | 12 of 12, the workload run with all CAN channels started together | 031 |
+| Coverage | 90% lines and branches | 98.5% lines, 97.9% branches | 031 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 15 of 20 (75%); every survivor argued in the specification, Verification | 031 |
 | Workload window | the power-virus case | every channel at 99.9% (CAN) or 100% of its bus maximum, 364 of 364 filter hits, 0 idle port cycles | bench `workload` |
-| Equivalence, structure, crossings, gate-level runs | equal; safe by structure; every run passes | pass; gatesim 24 of 24; planted faults 4 of 4 | 028 |
-| Own checks | each passes | on run 028: scan-shift, four-state, clock-slew, BIST on the final netlist (9 of 9 macros), IR maps pass; layout-figures fails on the clk skew above; on run 027 the netlist checks stopped on the name clash | 028, 027 |
-| Timing correlation | the flow's extraction within a few percent of sign-off's | the five worst endpoints equal to the picosecond (run 017's ECO read 0.65 ns optimistic) | 025, 028 |
+| Equivalence, structure, crossings, gate-level runs | equal; safe by structure; every run passes | pass; gatesim 24 of 24; planted faults 4 of 4 | 031 |
+| Own checks | each passes | on run 031: scan-shift (9,716 flops in 8 chains), four-state (RTL and netlist), clock-slew (0.47 ns worst, none over), tm2-spacing, capture-phase, IR maps, signal-layers and BIST on the final netlist (9 of 9 macros) pass; layout-figures fails on the clk skew targets above | 031 |
+| Timing correlation | the flow's extraction within a few percent of sign-off's | the flow's final figures equal sign-off's: func setup +0.11 ns at slow, hold +0.05 ns at fast (run 025: the five worst endpoints of run 017 to the picosecond) | 031, 025 |
+| Hand-off views | built from the final database | twelve views of run 031 in `build/views/` of its clone, read back in OpenSTA: func setup +0.106 ns at slow, hold +0.050 ns at fast | 031 |
 
 The cell count is about twice the plan's estimate (see the specification, Units).
 
@@ -125,24 +130,21 @@ Closed: the interface and specification; the ring and merge protocol, model-chec
 Murphi; the RTL, frozen, with one change since the freeze (the filter engine's search order)
 for the failing workload case of all CAN channels started together; the testbench with its
 twelve runs, coverage and mutants, every survivor argued; the constraints of both modes with
-per-port board loads and a clock-path transition limit; a clock tree balanced on global routes
-with the SRAM clocks ahead of the registers, which took the hold delay cells from 4,498 (run
-017) to 1,754; hold repair that keeps off setup-critical nets; the ECO's timing equal to
-sign-off's; routing without marker or short; LVS; the BIST run on the final netlist; the
-hand-off views; the integration notes.
+per-port board loads and a clock-path transition limit; setup and hold in both modes at every
+corner (run 031); the electrical limits; the clocks check; a placement density that leaves
+the ECO room (0.48); the ECO's timing equal to sign-off's; routing without marker or short;
+DRC, with the grid's TopVia2 arrays and the Metal2 density fixed; LVS; power and static IR;
+the BIST run on the final netlist; the hand-off views of run 031; the integration notes.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open:
 
-- func setup at the slow corner, -0.95 ns after the third ECO round (run 028): the ring
-  controllers' logic lies north of their ring RAMs and each macro's pins on its south edge,
-  so their data nets route round the macros;
-- electrical: 12 slew, 1 capacitance and 4 fan-out pins at slow (nets round the ring RAMs,
-  the constant test_mode pad net, and gated clock roots that the tree stage split into 9 or
-  10 groups);
-- DRC: run 027's TopVia2 markers, fixed in the grid stage and not yet through a whole run;
-- the routing check's `top_layer` item counts the bond pad ports of the pad ring; it stands
-  under a `tool:` row, and the own check `signal-layers` takes its place for the wiring.
-
-Power and static IR were last measured whole in run 017 (75.5 mW, 0.18% on VDD); the IR maps
-after the grid changes and the release run of `make signoff` from a clean checkout of the
-present flow are still to be made.
+- the routing check's `top_layer` item counts the 50 bond pads of the pad ring, the ports of
+  this wire-bonded chip on TopMetal2, as nets above Metal5; it stands under a `tool:` row in
+  `signoff/pending`, and the own check `signal-layers` takes its place for the wiring (every
+  signal and clock wire on Metal1 to Metal5). It keeps the verdict at SIGNOFF OPEN, so
+  `signoff run --release` was not run;
+- the project's own clk skew targets (specification, Clocks, Clock tree targets): 1.09 ns in
+  func and 1.47 ns in shift at slow, against 0.8 and 1.0 ns; the latest registers are ring
+  controller 4's waiting words behind their clock gate (3.83 ns) and, in shift, the RMII
+  branch's lockup latch (4.18 ns); setup and hold still pass everywhere. The SRAM clock pins
+  lead the registers' mean by 0.55 ns against 0.6 ns. `layout-figures` fails on them.
