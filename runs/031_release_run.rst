@@ -76,9 +76,9 @@ equivalence, structure, crossings, antenna, parasitics, the bench, coverage and 
 Sign-off of the final database
 ------------------------------
 
-Make ran the final ECO stage (19 min; the same figures as the trial, line for line), the GDS
-(4 min), sign-off (72 min, DRC 69 min of it) and the own checks and unit tests (about 20 min),
-from 07:24 to about 09:15 UTC. The own checks of clock-slew and layout-figures had also been
+Make ran the final ECO stage (9.5 min; the same figures as the trial, line for line), the
+GDS (4 min), sign-off (76 min, DRC 69 min of it), then the own checks and the unit tests, from
+07:30 UTC; sign-off's report was written at 09:00. The own checks of clock-slew and layout-figures had also been
 run once by hand on the same sign-off outputs while DRC ran, with the same results.
 
 **SIGNOFF OPEN: 29 checks pass; open: routing (its top_layer item, under the 'tool:' row);
