@@ -193,10 +193,10 @@ Each check was run once on a damaged copy, and failed.
 Latest results
 --------------
 
-The checks ran at the end of ``make signoff`` on run 017, the whole sign-off of the frozen RTL,
-on its final netlist, database with the sign-off run's extracted parasitics, GDS and DEF. All
-passed. ``clock-slew`` and ``layout-figures`` have since been rewritten, and their rows give
-the new scripts on the same database and parasitics, run on their own.
+The checks ran at the end of ``make signoff`` on run 031, the release candidate run, on its
+final netlist, database with the sign-off run's extracted parasitics, GDS and DEF. All pass
+but ``layout-figures``, which fails on the clock tree targets (specification, Clocks, Clock
+tree targets).
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +208,7 @@ the new scripts on the same database and parasitics, run on their own.
    * - ``scan-shift``
      - final netlist
      - PASS: 9,716 scan flops and 9 lockup latches in chains of 1,213 to 1,215 flops, each
-       shifts its pattern intact (1,516 clocks)
+       shifts a 300-bit pattern intact
    * - ``four-state-rtl``
      - RTL
      - PASS: 23,361 samples, 40 words in one record, no unknown output
@@ -217,37 +217,40 @@ the new scripts on the same database and parasitics, run on their own.
      - PASS: the same run on the kit's cell models, no unknown output
    * - ``clock-slew``
      - final database, extracted
-     - FAIL at one pin against the SDCs' 0.6 ns: ``u_pad_spi_sclk/p2c`` 0.650 ns in
-       ``func`` at slow. The next is ``u_pad_clk/p2c`` at 0.554 ns (slow, both modes). The
-       slowest edges are 0.383 ns at typical (the same SPI pad pin) and 0.320 ns at fast
-       (a leaf buffer's input)
+     - PASS: 22,176 clock tree pins in ``func`` and 22,160 in ``shift``, the board side of
+       the pads left out; worst 0.470 ns at slow (``u_clock_divider/u_clk_cap_buf/A``),
+       0.333 ns at typical, 0.290 ns at fast; none over 0.6 ns
    * - ``tm2-spacing``
      - final GDS
-     - PASS: 216 TopMetal2 shapes wider than 5 um, pad straps included, no place under 5 um
+     - PASS: 234 TopMetal2 shapes wider than 5 um, pad straps included, no place under 5 um
    * - ``capture-phase``
      - final database, extracted
-     - PASS: worst setup 9.39 ns and hold 4.80 ns (slow), 10.74 and 4.47 ns (typical),
-       11.53 and 4.30 ns (fast); at the slow corner the outputs change about 6.1 to 6.3 ns
-       after ``cap_clk`` rises, 1.76 to 1.93 ns later than half a cycle
+     - PASS: worst setup 10.11 ns and hold 4.47 ns (slow), 11.20 and 4.25 ns (typical),
+       11.82 and 4.16 ns (fast); at the slow corner the outputs change 5.61 to 6.00 ns after
+       ``cap_clk`` rises, 1.27 to 1.66 ns later than half a cycle
    * - ``layout-figures``
      - final database, extracted
-     - FAIL against 0.8 ns (``func``) and 1.0 ns (``shift``): utilization 62.8%, 80,408
-       cells; ``clk`` skew at slow 2.112 ns over 9,257 registers in ``func`` and 2.121 ns
-       over 9,725 in ``shift``, 1.407 and 1.431 ns at typical, 0.993 and 1.023 ns at fast.
-       The SRAM clock pins' mean is 0.26 ns after the registers' mean at slow
+     - FAIL against 0.8 ns (``func``) and 1.0 ns (``shift``): utilization 63.5%, 80,897
+       cells; ``clk`` skew at slow 1.091 ns over 9,257 registers in ``func`` and 1.468 ns
+       over 9,725 in ``shift``, 0.759 and 0.973 ns at typical, 0.557 and 0.672 ns at fast.
+       The SRAM clock pins' mean is 0.548 ns ahead of the registers' mean at slow (target
+       0.6 ns)
    * - ``ir-maps``
      - ``ir/`` of the sign-off run
-     - PASS: VDD 2.15 mV (0.18%), VSS 1.74 mV (0.15%); hottest VDD instances east of the
-       centre at (1,985, 1,615) um, hottest VSS at (1,610, 1,527) um; maps
-       ``doc/images/ir_VDD_run017.png``, ``ir_VSS_run017.png``
+     - PASS: VDD 2.86 mV (0.24%), VSS 2.92 mV (0.24%); hottest VDD instances north of the
+       centre at (1,620, 1,856) um, hottest VSS at (723, 1,837) um; maps
+       ``doc/images/ir_VDD_run031.png``, ``ir_VSS_run031.png``
    * - ``signal-layers``
      - final DEF
-     - PASS: every signal and clock wire on Metal1 to Metal5, 50 ports on bond pads
+     - PASS: 80,364 routed signal and clock nets on Metal1 to Metal5, 50 ports on bond pads
+   * - ``bist-final``
+     - final netlist
+     - PASS: 9 of 9 macros written and read back by the BIST
 
-The ``clk`` latency of run 017 at the slow corner is given by branch below, in ns. The
+The ``clk`` latency of run 031 at the slow corner is given by branch below, in ns. The
 plain, gated and SRAM branches are the same in both modes, and the test clock mux branches
 carry ``clk`` in ``shift`` only. The SRAM row counts the 11 functional and 11 BIST clock
-pins, which are not in the skew.
+pins, which are not in the skew. Run 017 had 2.11 ns of skew in ``func`` at slow.
 
 .. list-table::
    :header-rows: 1
@@ -258,39 +261,38 @@ pins, which are not in the skew.
      - Mean
      - Largest
    * - plain
-     - 3,317
-     - 3.209
-     - 3.578
-     - 4.914
+     - 3,318
+     - 2.735
+     - 2.973
+     - 3.706
    * - clock-gated
-     - 5,940
-     - 2.802
-     - 3.319
-     - 4.210
+     - 5,939
+     - 2.783
+     - 3.006
+     - 3.826
    * - SRAM
      - 22
-     - 3.256
-     - 3.670
-     - 4.171
+     - 2.373
+     - 2.446
+     - 2.728
    * - ``u_mux_cap_fall``
      - 20
-     - 3.492
-     - 3.538
-     - 3.607
+     - 2.712
+     - 2.737
+     - 2.798
    * - ``u_mux_rmii``
      - 357
-     - 3.136
-     - 3.567
-     - 4.745
+     - 3.104
+     - 3.475
+     - 4.180
    * - ``u_mux_spi``
      - 91
-     - 2.793
-     - 3.090
-     - 4.473
+     - 2.962
+     - 3.031
+     - 3.750
 
-A few registers set both ends. The earliest pins are the gated lane registers of ring
-controller 0 (2.80 ns), and in ``shift`` the SPI slave's registers (2.79 ns). The latest is
-the divider's falling-edge register ``u_clock_divider/resampled`` (4.91 ns), followed by
-lockup latches (4.75 ns behind ``u_mux_rmii`` in ``shift``, 4.57 ns plain) and, from
-4.31 ns down, ordinary registers. Sign-off judges the skew only at the registers on port
-paths, where it passes but for the divider register in ``shift``.
+A few registers set both ends. The earliest pins are ring controller 3's write pointer
+(2.735 ns, plain), and in ``shift`` the capture output registers behind ``u_mux_cap_fall``
+(2.712 ns). The latest are ring controller 4's waiting words behind their clock gate
+(3.826 ns), and in ``shift`` lockup latch 7 behind ``u_mux_rmii`` (4.180 ns). Sign-off judges
+the skew only at the registers on port paths, where it passes in both modes.

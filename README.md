@@ -11,19 +11,19 @@ capture port at 57.5 MHz. The host configures it over SPI. The core runs at 115 
 
 Final layout of run 031, the release candidate run.
 
-**Status: SIGNOFF OPEN; not signed off, and not released.** Run 031 ran `make signoff` from a clean checkout of commit 9d6b61d
-(the frozen RTL of commit aaab9db) through the third ECO round. Its first sign-off found one
-setup endpoint 0.078 ns short and ring RAM 4's clock pins over their slew limit, and run 030
-had found Metal2 below the kit's global density. The checkout was then moved forward to
-commit 7dbed75, which adds a final ECO stage that resizes cells where they stand and the GDS
-stage's larger Metal2 fill, and `make signoff` ran again in the same build folder: make ran
-only the final ECO stage, the GDS and sign-off (runs/ has the record of what ran at which
-commit). The figures below come from that sign-off, at commit 7dbed75, unless another run
-is named. Its verdict is SIGNOFF OPEN: 29 checks pass, and
-the one open item is the routing check's `top_layer`, which stands under a `tool:` row in
-`signoff/pending` (it counts the bond pads' ports as wires above Metal5). Only SIGNOFF PASS
-is signed off, so the design is not signed off and release 1.0 is not marked. The own check
-`layout-figures` fails on the project's clk skew targets, so `make signoff` fails as a
+**Status: SIGNOFF OPEN; not signed off, and not released.** Run 031 ran `make signoff` from
+a clean checkout of commit 9d6b61d (the frozen RTL of commit aaab9db) through the third ECO
+round. Its first sign-off found one setup endpoint 0.078 ns short and ring RAM 4's clock
+pins over their slew limit, and run 030 had found Metal2 below the kit's global density. The
+checkout was then moved forward to commit 7dbed75, which adds a final ECO stage that resizes
+cells where they stand and the GDS stage's larger Metal2 fill, and `make signoff` ran again
+in the same build folder: make ran only the final ECO stage, the GDS and sign-off (runs/ has
+the record of what ran at which commit). The figures below come from that sign-off, at
+commit 7dbed75, unless another run is named. Its verdict is SIGNOFF OPEN: 29 checks pass,
+and the one open item is the routing check's `top_layer`, which stands under a `tool:` row
+in `signoff/pending` (it counts the bond pads' ports as wires above Metal5). Only SIGNOFF
+PASS is signed off, so the design is not signed off and release 1.0 is not marked. The own
+check `layout-figures` fails on the project's clk skew targets, so `make signoff` fails as a
 whole.
 
 **RTL freeze.** The RTL is frozen from the commit that declares it here and in the
