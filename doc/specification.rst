@@ -304,8 +304,19 @@ The tree builder balances the register tree of ``clk`` against the clock gates' 
 only coarsely, and its H-tree wires detour round the SRAMs, which the placed estimate does not
 show. After the tree is built, the flow therefore times it on global routes and delays each
 branch whose latest register is early, as high in the tree as its latest register allows,
-toward the 90th percentile of all leaves' arrival, in two rounds. Later leaves stay as they
-are.
+toward the 90th percentile of all leaves' arrival, in two rounds. Delay alone leaves the late
+trees late: in run 031 the 64 registers behind ring controller 4's waiting-word gate of
+channel 1, whose tree the fan-out splitting had given two more stages than its neighbours',
+arrived 3.50 to 3.83 ns after the edge at the slow corner against a mean of 2.99 ns, and set
+the skew of ``clk`` in both modes. Each clock gate whose latest leaf comes more than 0.15 ns
+after the target therefore takes, on its clock input, an earlier tap of the ungated tree: one
+within 400 um directly, or one up to 800 um away through a buffer of its own at the tap, so that
+the long wire loads that buffer and not the trunk. A further padding round then delays the
+leaves that this makes early. The test muxes take their taps the same way.
+
+The first ECO round repeats this on the routed and extracted wires before its repairs, with the
+target taken again from the routed leaves, since global routes misjudge single leaves by up to
+a few tenths of a nanosecond.
 
 Resets
 ------

@@ -106,6 +106,14 @@ export SRAM_CLOCK_ADVANCE_NS = 0.6
 # corner, get buffers in front of their registers, one for each step of lag.
 export CLOCK_BALANCE_PERCENTILE = 90
 export CLOCK_BALANCE_STEP_NS = 0.12
+# A clock gate whose latest leaf comes more than this after the leaf target takes an earlier
+# tap of clk on its clock input; gates and test muxes whose taps within 400 um miss their target
+# by more look as far as CLOCK_TAP_RADIUS_UM through a buffer (specification, Clock tree targets).
+export CLOCK_PULL_TOLERANCE_NS = 0.15
+export CLOCK_TAP_RADIUS_UM = 800
+# delay of the buffer that drives a far tap's wire: an sg13g2_buf_8 with a short load at the slow
+# corner takes 0.17 to 0.20 ns (run 031, routed)
+export CLOCK_TAP_BUFFER_NS = 0.2
 
 # timing repair after the tree, at the slow and fast corners
 export SETUP_MARGIN_NS = 0.2

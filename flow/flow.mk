@@ -91,12 +91,12 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_2_cts.odb $(FLOW_DIR)/scripts/cts_shift.t
 	set -o pipefail; $(OPENROAD) $(FLOW_DIR)/scripts/cts_shift.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_3_cts_shift.log
 
 # ECO on the routed database in three rounds, each on the wires and extraction of the one
-# before: the first repairs what routing changed, the next ones what the previous round's own
+# before: the first balances clk on the extracted wires and repairs what routing changed, the next ones what the previous round's own
 # routes changed (func setup at slow after each round: runs 027 and 028 -1.64, -2.89 and
 # -0.95 ns at a placement density of 0.62; run 030 -0.29, -0.11 and +0.04 ns at 0.48).
-ECO_SCRIPTS = $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/hold.tcl $(STAGE_SCRIPTS)
+ECO_SCRIPTS = $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/hold.tcl $(FLOW_DIR)/scripts/clock_balance.tcl $(STAGE_SCRIPTS)
 $(BUILD_DIR)/6_eco1.odb: $(BUILD_DIR)/6_route.odb $(ECO_SCRIPTS)
-	set -o pipefail; ECO_IN=$(BUILD_DIR)/6_route.odb ECO_OUT=$(BUILD_DIR)/6_eco1 ECO_TAG=$(BUILD_DIR)/6_eco \
+	set -o pipefail; ECO_IN=$(BUILD_DIR)/6_route.odb ECO_OUT=$(BUILD_DIR)/6_eco1 ECO_TAG=$(BUILD_DIR)/6_eco ECO_CLOCK_BALANCE=1 \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/7_eco.log
 
 $(BUILD_DIR)/6_eco2.odb: $(BUILD_DIR)/6_eco1.odb $(ECO_SCRIPTS)

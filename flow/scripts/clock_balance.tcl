@@ -189,7 +189,9 @@ proc pad_subtree {net target step applied leaves var max_stages} {
   return $added
 }
 
-proc pad_clock_tree {target step max_stages} {
+# With reset, the parasitics are estimated again from placement once the arrivals are read, for
+# a tree whose nets were joined outside the resizer.
+proc pad_clock_tree {target step max_stages {reset 0}} {
   set leaves {}
   foreach leaf [clk_leaves] {
     dict set leaves [[lindex $leaf 0] getName] [lindex $leaf 2]
@@ -197,6 +199,9 @@ proc pad_clock_tree {target step max_stages} {
   set root [[[pad_of clk] findITerm p2c] getNet]
   array set latest {}
   latest_below $root $leaves latest
+  if {$reset} {
+    estimate_parasitics -placement
+  }
   set added [pad_subtree $root $target $step 0.0 $leaves latest $max_stages]
   puts "$added buffers pad the tree of clk toward $target ns"
   return $added
@@ -230,4 +235,203 @@ proc balance_clock_leaves {percentile step max_stages rounds} {
     leaf_spread [clk_leaves] "after balancing round $round"
   }
   return $target
+}
+
+# Taps of the ungated clk tree, shared by the tree stage and the first ECO round
+
+# Find the net at the top of a buffer chain, which is the tree's root for a leaf of an ungated
+# branch. Inverters and clock gates end the chain, so their leaves never count as clk's.
+proc tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+proc sink_count {net} {
+  return [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
+}
+
+proc load_xy {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc worst_arrival {iterm} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin [$iterm getName /]] vertices] 0] rise max]
+  return [expr {[$path arrival] * 1e9}]
+}
+proc clk_taps {} {
+  set taps {}
+  set clk_pad [pad_of clk]
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] || [sink_count $net] >= 8} {
+      continue
+    }
+    set root_driver [[tree_root $net] getFirstOutput]
+    if {$root_driver eq "NULL" || [$root_driver getInst] ne $clk_pad} {
+      continue
+    }
+    lappend taps $net [worst_arrival $driver] {*}[load_xy $driver]
+  }
+  return $taps
+}
+proc best_tap {taps x y target} {
+  set best ""
+  set best_error 1e9
+  foreach {net arrival tap_x tap_y} $taps {
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    set error [expr {abs($arrival + $distance * 0.15e-6 - $target)}]
+    if {$distance <= 400000 && $error < $best_error && [sink_count $net] < 8} {
+      set best $net
+      set best_error $error
+    }
+  }
+  return [list $best $best_error]
+}
+
+# Hang a clock input on the tap of the ungated clk tree whose arrival best matches the wanted
+# one: a tap within 400 um directly, with 0.15 ps a micron of wire; or, where none comes within
+# CLOCK_PULL_TOLERANCE_NS of it, a tap within CLOCK_TAP_RADIUS_UM through a new buffer at the
+# tap's driver, so that the long wire loads the buffer and not the tree's trunk (CLOCK_TAP_BUFFER_NS
+# for the buffer). Pulling two gates straight onto a trunk net 800 um away made 40 registers of
+# another gate below that trunk 0.3 ns late on global routes. Returns the estimated arrival, or
+# nothing where no tap is earlier than current less the tolerance.
+set ::tap_buffers 0
+proc hang_on_tap {iterm wanted current} {
+  set tolerance $::env(CLOCK_PULL_TOLERANCE_NS)
+  lassign [load_xy $iterm] x y
+  set best ""
+  set best_error 1e9
+  foreach {radius delay} [list 400 0.0 $::env(CLOCK_TAP_RADIUS_UM) $::env(CLOCK_TAP_BUFFER_NS)] {
+    foreach {net arrival tap_x tap_y} [clk_taps] {
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      set estimate [expr {$arrival + $delay + $distance * 0.15e-6}]
+      set error [expr {abs($estimate - $wanted)}]
+      if {$distance <= $radius * 1000 && $error < $best_error} {
+        lassign [list $net $error $estimate $delay $tap_x $tap_y] best best_error best_estimate \
+          best_delay best_x best_y
+      }
+    }
+    if {$best ne "" && $best_error <= $tolerance} {
+      break
+    }
+  }
+  if {$best eq "" || $best_estimate > $current - $tolerance} {
+    return ""
+  }
+  # The buffer is made in the database, as the connections are, since the resizer's insertion
+  # stops on the nets joined outside it (EST-0104).
+  $iterm disconnect
+  if {$best_delay > 0} {
+    set block [ord::get_db_block]
+    set index [incr ::tap_buffers]
+    while {[$block findInst clkbuf_tap_$index] ne "NULL" || [$block findNet clknet_tap_$index] ne "NULL"} {
+      set index [incr ::tap_buffers]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_tap_$index]
+    $buffer setLocation $best_x $best_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_tap_$index]
+    $iterm connect $net
+    [$buffer findITerm X] connect $net
+    set iterm [$buffer findITerm A]
+  }
+  $iterm connect $best
+  return [list $best_estimate [$best getName] [expr {$best_delay > 0 ? "through a buffer" : "directly"}]]
+}
+
+# pull late gated trees forward
+# Padding only delays early leaves. Where the builder and the splitting above give a clock
+# gate's tree more stages than its neighbours', its registers stay late on the balanced tree:
+# behind ring controller 4's waiting-word gate of channel 1, 64 registers came at 3.50 to
+# 3.83 ns at the slow corner against a mean of 2.99 ns (run 031, routed), over the skew target
+# of clk (specification, Clock tree targets). Each gate whose latest leaf lies more than
+# CLOCK_PULL_TOLERANCE_NS after the leaf target takes on its clock input a tap of clk whose
+# arrival best matches its own less that lateness; a padding round then delays the leaves that
+# this makes early.
+proc pull_late_gates {target tolerance} {
+  set leaves {}
+  foreach leaf [clk_leaves] {
+    dict set leaves [[lindex $leaf 0] getName] [lindex $leaf 2]
+  }
+  array set latest {}
+  latest_below [[[pad_of clk] findITerm p2c] getNet] $leaves latest
+  set late {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    set clock_pin [$inst findITerm CLK]
+    if {$gclk eq "NULL" || [$clock_pin getNet] eq "NULL" || ![info exists latest([$gclk getName])]} {
+      continue
+    }
+    set lateness [expr {$latest([$gclk getName]) - $target}]
+    if {$lateness > $tolerance} {
+      lappend late [list $inst $lateness [worst_arrival $clock_pin]]
+    }
+  }
+  set pulled 0
+  foreach entry $late {
+    lassign $entry inst lateness current
+    set clock_pin [$inst findITerm CLK]
+    set old [[$clock_pin getNet] getName]
+    set wanted [expr {$current - $lateness}]
+    set result [hang_on_tap $clock_pin $wanted $current]
+    if {![llength $result]} {
+      puts [format "%s: %.2f ns late, no earlier tap of clk within %d um" [$inst getName] $lateness \
+        $::env(CLOCK_TAP_RADIUS_UM)]
+      continue
+    }
+    lassign $result estimate tap how
+    incr pulled
+    puts [format "%s: %.2f ns late; CLK from %s (%.2f ns) to %s %s (%.2f ns estimated, wanted %.2f)" \
+      [$inst getName] $lateness $old $current $tap $how $estimate $wanted]
+  }
+  puts "$pulled clock gates pulled forward"
+  return $pulled
+}
+
+# Give the RMII and SPI test muxes an early tap of clk.
+# In test mode clk reaches these branches through the muxes' test inputs, which the tree
+# builder hangs on late leaves, so in shift their registers came 1.85 ns after the mean arrival
+# of clk (run 015) and the tester's reset broke removal there. Each mux takes instead the
+# ungated net of the clk tree, within 400 um and under the fan-out limit, whose arrival (with
+# 0.15 ps a micron of wire) best matches the mean arrival of clk less the branch's own latency
+# from the mux, at the slow corner, or a farther tap through a buffer (hang_on_tap): the RMII
+# mux's best tap within 400 um was 0.33 ns late, its registers came 0.5 ns after the mean of clk
+# in shift, and its lockup latch, opened by the falling edge, 1.17 ns after it (run 031, routed,
+# slow corner).
+# With only_off, a mux already within CLOCK_PULL_TOLERANCE_NS of its target keeps its tap.
+proc retap_test_muxes {clk_mean {only_off 0}} {
+  foreach {mux clock} {u_mux_rmii rmii_ref_clk u_mux_spi spi_sclk} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match *${mux}/u_mux [$inst getName]]} {
+        continue
+      }
+      set test_input [$inst findITerm A1]
+      set target [expr {$clk_mean - ([mean_clock_arrival $clock slow] - [worst_arrival [$inst findITerm A0]])}]
+      set current [worst_arrival $test_input]
+      if {$only_off && abs($current - $target) <= $::env(CLOCK_PULL_TOLERANCE_NS)} {
+        puts [format "%s/A1 at %.2f ns for a target of %.2f ns" [$inst getName] $current $target]
+        continue
+      }
+      set result [hang_on_tap $test_input $target 1e9]
+      if {![llength $result]} {
+        puts "[$inst getName]: no tap of clk within $::env(CLOCK_TAP_RADIUS_UM) um"
+        continue
+      }
+      lassign $result estimate tap how
+      puts [format "%s/A1 from %.2f ns to %s %s, %.2f ns estimated for a target of %.2f ns" [$inst getName] \
+        $current $tap $how $estimate $target]
+    }
+  }
 }

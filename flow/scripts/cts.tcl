@@ -2,6 +2,7 @@
 
 set ::stage_corners {slow fast}
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/clock_balance.tcl
 read_db $build/5_1_scan.odb
 read_checked_sdc $::env(SDC_FILE)
 source $::env(KIT_DIR)/setRC.tcl
@@ -131,24 +132,6 @@ foreach port {clk rmii_ref_clk spi_sclk} {
   puts "$port: buffer at its pad"
 }
 
-# Find the net at the top of a buffer chain, which is the tree's root for a leaf of an ungated
-# branch. Inverters and clock gates end the chain, so their leaves never count as clk's.
-proc tree_root {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return $net
-    }
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      return $net
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-proc sink_count {net} {
-  return [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
-}
 
 # Split the clock nets that the tree builder leaves too loaded, too wide or unbalanced. It
 # clusters sinks only on trees of more than 200 of them, so behind a clock gate it hangs up to
@@ -165,10 +148,7 @@ proc sink_count {net} {
 #   registers: every leaf of that tree, so that the tree stays balanced.
 set split_diameter [expr {$::env(CTS_CLUSTER_DIAMETER) * 1000}]
 set split_span [expr {4 * $split_diameter}]
-proc load_xy {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+
 proc box_of {points} {
   set xs [lmap point $points { lindex $point 1 }]
   set ys [lmap point $points { lindex $point 2 }]
@@ -329,8 +309,26 @@ set ::clock_tree_built 1
 read_checked_sdc $::env(SDC_FILE)
 
 # balance the leaves of clk on global routes (specification, Clocks)
-source $::env(FLOW_DIR)/scripts/clock_balance.tcl
 set leaf_target [balance_clock_leaves $::env(CLOCK_BALANCE_PERCENTILE) $::env(CLOCK_BALANCE_STEP_NS) 6 2]
+
+# pull late gated trees forward, then delay the leaves that this makes early (pull_late_gates)
+if {[pull_late_gates $leaf_target $::env(CLOCK_PULL_TOLERANCE_NS)]} {
+  # The connections above bypass the resizer's parasitics, which stop the next buffer insertion
+  # (EST-0104) unless estimated again.
+  estimate_parasitics -placement
+  detailed_placement
+  time_on_global_routes
+  set leaves [clk_leaves]
+  leaf_spread $leaves "after pulling late gates"
+  foreach leaf [lrange [lsort -real -decreasing -index 2 $leaves] 0 4] {
+    puts [format "late leaf %s at %.2f ns" [[lindex $leaf 0] getName] [lindex $leaf 2]]
+  }
+  if {[pad_clock_tree $leaf_target $::env(CLOCK_BALANCE_STEP_NS) 6 1]} {
+    detailed_placement
+    time_on_global_routes
+  }
+  leaf_spread [clk_leaves] "after the last padding round"
+}
 
 # hang each SRAM clock pin on a tap of clk ahead of the registers
 # The kit's SRAMs latch their inputs about a nanosecond after the clock edge: at the slow corner
@@ -342,39 +340,6 @@ set leaf_target [balance_clock_leaves $::env(CLOCK_BALANCE_PERCENTILE) $::env(CL
 # fan-out limit, whose arrival (with 0.15 ps a micron of wire) best matches the
 # leaf target of the balanced tree less SRAM_CLOCK_ADVANCE_NS at the slow corner (specification,
 # Clocks).
-proc worst_arrival {iterm} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin [$iterm getName /]] vertices] 0] rise max]
-  return [expr {[$path arrival] * 1e9}]
-}
-proc clk_taps {} {
-  set taps {}
-  set clk_pad [pad_of clk]
-  foreach net [[ord::get_db_block] getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] || [sink_count $net] >= 8} {
-      continue
-    }
-    set root_driver [[tree_root $net] getFirstOutput]
-    if {$root_driver eq "NULL" || [$root_driver getInst] ne $clk_pad} {
-      continue
-    }
-    lappend taps $net [worst_arrival $driver] {*}[load_xy $driver]
-  }
-  return $taps
-}
-proc best_tap {taps x y target} {
-  set best ""
-  set best_error 1e9
-  foreach {net arrival tap_x tap_y} $taps {
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    set error [expr {abs($arrival + $distance * 0.15e-6 - $target)}]
-    if {$distance <= 400000 && $error < $best_error && [sink_count $net] < 8} {
-      set best $net
-      set best_error $error
-    }
-  }
-  return [list $best $best_error]
-}
 report_worst_slack -max
 set clk_mean [mean_clock_arrival clk slow]
 set sram_target [expr {$leaf_target - $::env(SRAM_CLOCK_ADVANCE_NS)}]
@@ -402,41 +367,8 @@ foreach pair $macro_clocks {
 }
 check_constraints cts
 
-# give the RMII and SPI test muxes an early tap of clk
-# In test mode clk reaches these branches through the muxes' test inputs, which the tree
-# builder hangs on late leaves, so in shift their registers came 1.85 ns after the mean arrival
-# of clk (run 015) and the tester's reset broke removal there. Each mux takes instead the
-# ungated net of the clk tree, within 400 um and under the fan-out limit, whose arrival (with
-# 0.15 ps a micron of wire) best matches the mean arrival of clk less the branch's own latency
-# from the mux, at the slow corner.
-set taps [clk_taps]
-foreach {mux clock} {u_mux_rmii rmii_ref_clk u_mux_spi spi_sclk} {
-  foreach inst [$block getInsts] {
-    if {![string match *${mux}/u_mux [$inst getName]]} {
-      continue
-    }
-    set test_input [$inst findITerm A1]
-    set target [expr {$clk_mean - ([mean_clock_arrival $clock slow] - [worst_arrival [$inst findITerm A0]])}]
-    lassign [load_xy $test_input] x y
-    set best ""
-    set best_error 1e9
-    foreach {net arrival tap_x tap_y} $taps {
-      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-      set error [expr {abs($arrival + $distance * 0.15e-6 - $target)}]
-      if {$distance <= 400000 && $error < $best_error} {
-        set best $net
-        set best_error $error
-      }
-    }
-    if {$best eq ""} {
-      puts "[$inst getName]: no tap of clk within 400 um"
-      continue
-    }
-    $test_input disconnect
-    $test_input connect $best
-    puts [format "%s/A1 on %s, %.2f ns from its target of %.2f ns" [$inst getName] [$best getName] $best_error $target]
-  }
-}
+# give the RMII and SPI test muxes an early tap of clk (retap_test_muxes)
+retap_test_muxes $clk_mean
 estimate_parasitics -placement
 report_clock_skew
 puts "after the tree"

@@ -371,6 +371,36 @@ set repaired_cells ${eco_tag}_repaired_cells.txt
 set func_slack ${eco_tag}_func_slack.txt
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "all"}]
 source $::env(FLOW_DIR)/scripts/hold.tcl
+source $::env(FLOW_DIR)/scripts/clock_balance.tcl
+
+# Balance clk once more on the routed and extracted wires (specification, Clock tree targets).
+# The tree stage balances on global routes, and after routing some trees still lay apart: on
+# run 031's third round, the registers of clk arrived between 2.62 and 3.75 ns at the slow corner
+# in the flow's extraction, the earliest on plain leaves of ring controller 3 and the latest
+# behind ring controller 4's waiting-word gate. As in the tree stage, gates whose latest leaf lies
+# more than CLOCK_PULL_TOLERANCE_NS after the target (the CLOCK_BALANCE_PERCENTILE of the leaves'
+# mean arrivals) take an earlier tap, a test mux more than the tolerance off its target takes a
+# new one, and leaves more than a step early are then padded. The first round does this before
+# its repairs, so that they see the balanced tree.
+proc balance_routed_clock {spef} {
+  set arrivals [leaf_spread [clk_leaves] "routed"]
+  set target [lindex $arrivals [expr {int([llength $arrivals] * $::env(CLOCK_BALANCE_PERCENTILE) / 100.0)}]]
+  puts [format "routed leaf target %.2f ns (percentile %s)" $target $::env(CLOCK_BALANCE_PERCENTILE)]
+  pull_late_gates $target $::env(CLOCK_PULL_TOLERANCE_NS)
+  retap_test_muxes [mean_clock_arrival clk slow] 1
+  # the new connections were made outside the resizer (EST-0104 otherwise)
+  read_extracted $spef
+  # arrivals are read from the timer's paths, which a report brings up to date
+  report_worst_slack -max
+  leaf_spread [clk_leaves] "routed, after pulling late gates"
+  pad_clock_tree $target $::env(CLOCK_BALANCE_STEP_NS) 6
+  report_worst_slack -max
+  set leaves [clk_leaves]
+  leaf_spread $leaves "routed, after padding"
+  foreach leaf [lrange [lsort -real -decreasing -index 2 $leaves] 0 4] {
+    puts [format "late leaf %s at %.2f ns" [[lindex $leaf 0] getName] [lindex $leaf 2]]
+  }
+}
 
 switch $step {
   all {
@@ -405,6 +435,10 @@ switch $step {
     read_mode $::env(SDC_FILE)
     read_extracted $spef_route
     report_figures "func mode, routed and extracted"
+    if {[info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE)} {
+      balance_routed_clock $spef_route
+      report_figures "func mode with clk balanced"
+    }
 
     # Take out the earlier stages' delay cells where they cost functional setup, repair slew,
     # capacitance and fan-out, then setup at the slow corner, then hold at both corners, which
