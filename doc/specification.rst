@@ -318,6 +318,14 @@ The first ECO round repeats this on the routed and extracted wires before its re
 target taken again from the routed leaves, since global routes misjudge single leaves by up to
 a few tenths of a nanosecond.
 
+The ``clk`` pad passes the falling edge about 0.63 ns later than the rising one at the slow
+corner (run 031), so the elements that act on the falling edge of ``clk`` (the lockup latches
+between scan chains and the clock divider's resampling flop) came 0.6 to 0.9 ns after the
+registers' mean arrival, measured from their own edge. The final ECO stage gives each of them
+that comes more than 0.15 ns after the mean an earlier tap of the tree, on its clock pin or on
+the input of the inverter in front of it. This moves ``clk_cap_fall`` and the capture port's
+data about 0.6 ns earlier against ``cap_clk``, inside the port's 4.2 ns hold margin at the pins.
+
 Resets
 ------
 

@@ -6,9 +6,11 @@
 # clear, and ring RAM 4's clock pins at 0.93 ns, driven by a sg13g2_buf_2 of the tree's
 # balancing that stands across the macro from its pins). A full round adds buffers and moves
 # cells, and its reroutes made new misses as often as it mended old ones (run 029). This stage
-# therefore only resizes cells where they stand:
+# therefore resizes cells where they stand, apart from the clock tree:
 # - each driver of a clock net whose pin is over 0.55 ns, under the 0.6 ns clock-path limit and
 #   the macros' own 0.595 ns, becomes a sg13g2_buf_16;
+# - clk is balanced once more on the extracted wires (late gates take earlier taps, early leaves
+#   gain buffers), and its falling-edge elements take earlier taps (below);
 # - func setup at slow is repaired by sizing up and pin swaps alone, to a 0.1 ns margin;
 # - hold at both corners is then repaired as in the rounds, under the same setup margin, and
 #   hold in shift by the rounds' own shift step (without it, the sizing left a shift hold miss
@@ -31,6 +33,68 @@ drop_wires
 read_mode $::env(SDC_FILE)
 read_extracted $spef_route
 report_figures "func mode, final ECO, routed and extracted"
+
+# falling-edge elements of clk
+# The clk pad passes the falling edge about 0.63 ns later than the rising one at the slow corner
+# (1.219 against 0.589 ns at its buffer's output, measured from each edge, run 031), so every
+# element that acts on the falling edge of clk, the lockup latches between scan chains and the
+# clock divider's resampling flop, came 0.6 to 0.8 ns after the registers' mean arrival, and the
+# latest of them set the skew of clk in func once the gated trees were balanced (run 032,
+# specification, Clock tree targets). Each one more than CLOCK_PULL_TOLERANCE_NS after the mean
+# takes an earlier tap of clk (hang_on_tap), on its own clock pin or, behind an inverter of its
+# own, on the inverter's input. Earlier falling edges leave the lockup latches more hold at
+# their closing edge, and the capture port's data 0.6 ns less of its 4.2 ns hold margin at the
+# pins (capture-phase check).
+proc pull_falling_elements {} {
+  set clock [get_clocks clk]
+  set fall_edge [expr {[lindex [$clock waveform] 1] * 1e9}]
+  set mean [mean_clock_arrival clk slow]
+  set tolerance $::env(CLOCK_PULL_TOLERANCE_NS)
+  set late {}
+  foreach pin [all_registers -fall_clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[get_property $pin clocks] ne $clock || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set latency [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) - $fall_edge}]
+    if {$latency - $mean > $tolerance} {
+      lappend late [list $iterm $latency]
+    }
+  }
+  # the pin or inverter input to move, and its arrival, all read before the first change
+  set moves {}
+  foreach entry $late {
+    lassign $entry iterm latency
+    set moved $iterm
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+      if {[sink_count $net] != 1} {
+        puts "[$iterm getName /]: its inverter drives other loads; left as it is"
+        continue
+      }
+      set moved [[$driver getInst] findITerm A]
+    }
+    lappend moves [list $iterm $moved [expr {$latency - $mean}] [worst_arrival $moved]]
+  }
+  set pulled 0
+  foreach entry $moves {
+    lassign $entry iterm moved lateness current
+    set result [hang_on_tap $moved [expr {$current - $lateness}] $current]
+    # The timer's paths, which the taps' arrivals are read from, are brought up to date.
+    report_worst_slack -max > /dev/null
+    if {![llength $result]} {
+      puts [format "%s: %.2f ns after the mean, no earlier tap of clk" [$iterm getName /] $lateness]
+      continue
+    }
+    lassign $result estimate tap how
+    incr pulled
+    puts [format "%s: falling edge %.2f ns after the mean of %.2f ns; %s from %.2f ns to %s %s (%.2f ns estimated)" \
+      [$iterm getName /] $lateness $mean [$moved getName /] $current $tap $how $estimate]
+  }
+  puts "$pulled falling-edge elements of clk on earlier taps"
+  return $pulled
+}
 
 # clock nets: strengthen the driver of each net with a pin over the bound
 set strengthened {}
@@ -61,6 +125,18 @@ foreach pin [get_pins -hierarchical *] {
 puts "[dict size $strengthened] clock drivers strengthened"
 # The resizer stops on the changed nets' mixed parasitics (EST-0104) unless they are read again.
 read_extracted $spef_route
+
+# Balance clk once more on the third round's extracted wires, now that the strengthened drivers
+# have moved the trees below them (balance_routed_clock, as in the first round): in run 033's
+# first round, the round's own routes left registers of clk between 2.65 and 3.79 ns at slow in
+# the flow's extraction (ring controller 5's lane gates behind ring RAM 5's weak clock tap at
+# the late end, CAN receiver 7's leaves at the early end). Then the falling-edge elements.
+balance_routed_clock $spef_route
+report_worst_slack -max
+if {[pull_falling_elements]} {
+  # the connections were made outside the resizer (EST-0104 otherwise)
+  read_extracted $spef_route
+}
 
 # setup by sizing alone, then hold as in the rounds
 set held [hold_capture_pads 1]
