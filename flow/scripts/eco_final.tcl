@@ -131,6 +131,8 @@ read_extracted $spef_route
 # first round, the round's own routes left registers of clk between 2.65 and 3.79 ns at slow in
 # the flow's extraction (ring controller 5's lane gates behind ring RAM 5's weak clock tap at
 # the late end, CAN receiver 7's leaves at the early end). Then the falling-edge elements.
+# (the arrivals are read from the timer's paths, which a report brings up to date)
+report_worst_slack -max
 balance_routed_clock $spef_route
 report_worst_slack -max
 if {[pull_falling_elements]} {
