@@ -324,7 +324,8 @@ between scan chains and the clock divider's resampling flop) came 0.6 to 0.9 ns 
 registers' mean arrival, measured from their own edge. The final ECO stage gives each of them
 that comes more than 0.15 ns after the mean an earlier tap of the tree, on its clock pin or on
 the input of the inverter in front of it. This moves ``clk_cap_fall`` and the capture port's
-data about 0.6 ns earlier against ``cap_clk``, inside the port's 4.2 ns hold margin at the pins.
+data about 0.9 ns earlier against ``cap_clk`` (5.15 to 4.17 ns at the slow corner in a trial on
+run 031's database), inside the port's 4.2 ns hold margin at the pins.
 
 Resets
 ------

@@ -43,8 +43,8 @@ report_figures "func mode, final ECO, routed and extracted"
 # specification, Clock tree targets). Each one more than CLOCK_PULL_TOLERANCE_NS after the mean
 # takes an earlier tap of clk (hang_on_tap), on its own clock pin or, behind an inverter of its
 # own, on the inverter's input. Earlier falling edges leave the lockup latches more hold at
-# their closing edge, and the capture port's data 0.6 ns less of its 4.2 ns hold margin at the
-# pins (capture-phase check).
+# their closing edge, and the capture port's data about 0.9 ns less of its 4.2 ns hold margin at
+# the pins (capture-phase check; clk_cap_fall 5.15 to 4.17 ns in a trial on run 031's database).
 proc pull_falling_elements {} {
   set clock [get_clocks clk]
   set fall_edge [expr {[lindex [$clock waveform] 1] * 1e9}]
