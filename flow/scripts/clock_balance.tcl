@@ -263,8 +263,19 @@ proc load_xy {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Latest rising arrival at a pin at the slow corner, in ns. After connections made in the
+# database the timer may hold no path for a pin until a report brings it up to date (the final
+# ECO stage of run 033 stopped there); a pin that still has none reads as never arriving.
 proc worst_arrival {iterm} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin [$iterm getName /]] vertices] 0] rise max]
+  set vertex [lindex [[sta::find_pin [$iterm getName /]] vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    report_worst_slack -max > /dev/null
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  }
+  if {$path eq "NULL" || $path eq ""} {
+    return 1e9
+  }
   return [expr {[$path arrival] * 1e9}]
 }
 proc clk_taps {} {
@@ -386,6 +397,7 @@ proc pull_late_gates {target tolerance} {
     set old [[$clock_pin getNet] getName]
     set wanted [expr {$current - $lateness}]
     set result [hang_on_tap $clock_pin $wanted $current]
+    report_worst_slack -max > /dev/null
     if {![llength $result]} {
       puts [format "%s: %.2f ns late, no earlier tap of clk within %d um" [$inst getName] $lateness \
         $::env(CLOCK_TAP_RADIUS_UM)]

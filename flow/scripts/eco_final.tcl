@@ -16,6 +16,10 @@
 #   hold in shift by the rounds' own shift step (without it, the sizing left a shift hold miss
 #   of -0.06 ns at the fast corner in a trial on run 031's database).
 # The changes are then routed by the ECO's own routing step, extracted and reported.
+# The stage runs twice: once with the clock changes (the clock stage), and once more without
+# them on the clock stage's routed and extracted wires (the hold stage). Hold repaired on the
+# clock stage's estimates for its new clock nets left misses once they were routed: -0.11 ns in
+# func and -0.49 ns in shift at the slow corner in trials on run 031's third-round database.
 set ::env(ECO_STEP) none
 source $::env(FLOW_DIR)/scripts/eco.tcl
 
@@ -131,13 +135,17 @@ read_extracted $spef_route
 # first round, the round's own routes left registers of clk between 2.65 and 3.79 ns at slow in
 # the flow's extraction (ring controller 5's lane gates behind ring RAM 5's weak clock tap at
 # the late end, CAN receiver 7's leaves at the early end). Then the falling-edge elements.
-# (the arrivals are read from the timer's paths, which a report brings up to date)
-report_worst_slack -max
-balance_routed_clock $spef_route
-report_worst_slack -max
-if {[pull_falling_elements]} {
-  # the connections were made outside the resizer (EST-0104 otherwise)
-  read_extracted $spef_route
+# The clock stage does this; the hold stage after it (ECO_FINAL_CLOCK = 0) leaves the tree as it
+# is and repairs on its extracted wires.
+if {![info exists ::env(ECO_FINAL_CLOCK)] || $::env(ECO_FINAL_CLOCK)} {
+  # (the arrivals are read from the timer's paths, which a report brings up to date)
+  report_worst_slack -max
+  balance_routed_clock $spef_route
+  report_worst_slack -max
+  if {[pull_falling_elements]} {
+    # the connections were made outside the resizer (EST-0104 otherwise)
+    read_extracted $spef_route
+  }
 }
 
 # setup by sizing alone, then hold as in the rounds
