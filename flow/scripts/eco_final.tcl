@@ -9,8 +9,7 @@
 # therefore resizes cells where they stand, apart from the clock tree:
 # - each driver of a clock net whose pin is over 0.55 ns, under the 0.6 ns clock-path limit and
 #   the macros' own 0.595 ns, becomes a sg13g2_buf_16;
-# - clk is balanced once more on the extracted wires (late gates take earlier taps, early leaves
-#   gain buffers), and its falling-edge elements take earlier taps (below);
+# - the falling-edge elements of clk take earlier taps of the tree (below);
 # - func setup at slow is repaired by sizing up and pin swaps alone, to a 0.1 ns margin;
 # - hold at both corners is then repaired as in the rounds, under the same setup margin, and
 #   hold in shift by the rounds' own shift step (without it, the sizing left a shift hold miss
@@ -130,17 +129,14 @@ puts "[dict size $strengthened] clock drivers strengthened"
 # The resizer stops on the changed nets' mixed parasitics (EST-0104) unless they are read again.
 read_extracted $spef_route
 
-# Balance clk once more on the third round's extracted wires, now that the strengthened drivers
-# have moved the trees below them (balance_routed_clock, as in the first round): in run 033's
-# first round, the round's own routes left registers of clk between 2.65 and 3.79 ns at slow in
-# the flow's extraction (ring controller 5's lane gates behind ring RAM 5's weak clock tap at
-# the late end, CAN receiver 7's leaves at the early end). Then the falling-edge elements.
-# The clock stage does this; the hold stage after it (ECO_FINAL_CLOCK = 0) leaves the tree as it
-# is and repairs on its extracted wires.
+# Give the falling-edge elements of clk earlier taps. The clock stage does this; the hold stage
+# after it (ECO_FINAL_CLOCK = 0) leaves the tree as it is and repairs on its extracted wires.
+# A second balancing of the whole tree here (balance_routed_clock, as in the first round) made
+# the skew worse in a trial on run 031's third round (1.10 ns in func at slow in the flow's
+# extraction, against 0.81 ns with these taps alone): the gates that it pulls forward land
+# 0.3 to 0.4 ns earlier once their new clock nets are routed than their estimate showed.
 if {![info exists ::env(ECO_FINAL_CLOCK)] || $::env(ECO_FINAL_CLOCK)} {
   # (the arrivals are read from the timer's paths, which a report brings up to date)
-  report_worst_slack -max
-  balance_routed_clock $spef_route
   report_worst_slack -max
   if {[pull_falling_elements]} {
     # the connections were made outside the resizer (EST-0104 otherwise)
