@@ -14,6 +14,13 @@ the frozen RTL, whose pad ring and floorplan run 031 keeps. Run 031's sign-off v
 SIGNOFF OPEN, with one item under a 'tool:' row, so it is not signed off (README, Status); the
 figures of a signed-off release replace every figure here.
 
+Run 033, the later whole run (run record "Whole run with the clock taps"), balances the clock
+tree closer and fails sign-off's clocks check on one register clock pin, so run 031 stays the
+candidate for these notes. Where run 033 differs for integration: its capture port launches
+the data about 0.9 ns earlier against ``cap_clk`` (the falling-edge clock of the output
+registers takes an earlier tap), which leaves 3.55 ns of hold at the pins at slow and 3.70 ns at fast beyond the 2 ns (run 031: 4.47 and 4.16 ns) and 11.09 ns of setup at slow; its power in the workload window is 81.6 mW
+(50.9 mW in the core), and its static drop 2.69 mV (0.22%) on VDD and 2.95 mV (0.25%) on VSS.
+
 Supplies
 --------
 

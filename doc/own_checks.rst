@@ -193,10 +193,27 @@ Each check was run once on a damaged copy, and failed.
 Latest results
 --------------
 
-The checks ran at the end of ``make signoff`` on run 031, the release candidate run, on its
-final netlist, database with the sign-off run's extracted parasitics, GDS and DEF. All pass
-but ``layout-figures``, which fails on the clock tree targets (specification, Clocks, Clock
-tree targets).
+The checks ran at the end of ``make signoff`` on run 033 (run record "Whole run with the
+clock taps"), on its final netlist, database with the sign-off run's extracted parasitics, GDS
+and DEF:
+
+- ``scan-shift``, ``four-state-rtl``, ``four-state-netlist``, ``tm2-spacing`` and
+  ``capture-phase`` pass; the capture port leaves 3.55 ns of hold at slow and 3.70 ns at fast
+  beyond the 2 ns needed, and 11.09 ns of setup at slow.
+- ``layout-figures`` fails on the shift target: the skew of ``clk`` at slow is 0.657 ns in func
+  (2.880 to 3.537 ns over 9,257 registers), against 0.8 ns, met, and 1.083 ns in shift (2.564
+  to 3.647 ns over 9,725), against 1.0 ns. The SRAM clock pins lead the registers' mean by
+  0.584 ns.
+- ``clock-slew`` fails: five tree pins at 0.754 to 0.762 ns at slow, 0.6 ns allowed, the
+  inputs of five split buffers of ring controller 4 on one net that a padding buffer drives
+  from about 400 um away.
+- ``ir-maps``, ``signal-layers`` and ``bist-final`` pass: worst static drop 2.69 mV (0.224%)
+  on VDD and 2.95 mV (0.246%) on VSS (``doc/images/ir_VDD_run033.png``, ``ir_VSS_run033.png``);
+  80,944 routed signal and clock nets on Metal1 to Metal5; 9 of 9 macros pass BIST on the final
+  netlist.
+
+The results of run 031 follow. All passed there but ``layout-figures``, which failed on both
+clk skew targets.
 
 .. list-table::
    :header-rows: 1

@@ -158,4 +158,40 @@ moved the divider flop's inverter input from 3.15 ns to a buffered tap estimated
 the eight lockup latches of clk from 3.00 to 3.21 ns to taps estimated at 2.26 to 2.36 ns
 (the mean of clk there 2.97 ns; each came 0.69 to 0.92 ns late from its falling edge).
 
+Each final-stage trial ran the whole stage (taps, strengthening, sizing, hold in both modes,
+routing, extraction) on run 031's third-round database; layout-figures then read the result
+with the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final stage, slow corner, flow's extraction
+     - Func skew
+     - Shift skew
+     - Hold after routing (flow's report)
+   * - falling-edge taps only (``trial_final``)
+     - 0.813 ns (2.599 to 3.412 ns)
+     - 1.524 ns (latest ``lockup_latch_7`` of the RMII chain, 4.122 ns)
+     - func -0.11 ns slow, -0.02 ns fast; shift -0.11 ns slow, -0.04 ns fast
+   * - balancing of the whole tree as in the first round, then the falling-edge taps
+       (``trial_final2``, 568 padding buffers)
+     - 1.103 ns (2.697 to 3.800 ns)
+     - 1.254 ns
+     - func -0.05 ns slow; shift -0.49 ns slow, -0.20 ns fast
+
+With the taps alone, ``clk_cap_fall`` moved from 5.15 to 4.17 ns at slow (capture port data
+about 0.9 ns earlier against ``cap_clk``). The second balancing pulled ring controller 4's
+waiting-word gate 0.67 ns forward on its estimate, and its registers then came first
+(2.697 ns); so the final stage keeps only the falling-edge taps. Hold that the stage repairs on
+the estimates of its new clock nets misses once they are routed, in both trials, so the final
+ECO now runs twice: a clock stage with the taps, and a hold stage on the clock stage's routed
+and extracted wires without clock changes.
+
+Shift keeps two causes that no final-stage tap of clk reaches: the lockup latches of the RMII
+and SPI chains (``lockup_latch_7`` and ``lockup_latch_8``) are clocked from those pads' trees in
+func and from clk through the test muxes in shift, 4.12 and 3.74 ns from their falling edge;
+and the RMII branch spreads 1.07 ns on its own (its FIFO entry gates against its plain
+registers), so in shift its plain registers came first (2.55 ns) once its mux took an earlier
+tap.
+
 The whole run with these changes is run 033.

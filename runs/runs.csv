@@ -30,3 +30,5 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cells,are
 029_eco_round4_density,2026-12-26,46e3e14..9d6b61d,ECO round 4 + placement and tree trials,-1.30,-4.93,0.05,0,,,,"fourth ECO round on run 028: -0.95 to -1.30 ns, a new detour; ECO legalization moved cells up to 214 um in bins 0.9-1.0 full; target density 0.62 to 0.48 (fullest bin after the tree 0.99 to 0.89); clock gates moved beside their roots (3 gates drove 0.19 pF round a ring RAM); grid TopVia2 cuts measured 0/0 (run 027 grid 390/974)"
 030_density_run,2026-12-26,ad64947,sign-off (FAIL),0.036,0,0.047,0,1,81593,1402239,"placement density 0.48: ECO rounds -0.29, -0.11, +0.04 ns; setup and electrical pass; clocks port skew 1.75 ns in shift from a clock gate across a ring RAM from its root; DRC M2.j 34.44% (TopVia2 fixed); LVS clean; own checks clock-slew and layout-figures fail"
 031_release_run,2026-12-26,9d6b61d..7dbed75,sign-off (OPEN),0.106,0,0.050,0,0,80897,,"clean clone of 9d6b61d to the third ECO round (-0.078 ns at one endpoint, ring RAM 4 clock pins 0.93 ns), moved to 7dbed75 for the final ECO stage (sizing) and Metal2 fill; SIGNOFF OPEN: 29 pass, routing top_layer tool row open; own check layout-figures fails (clk skew 1.09 ns func, 1.47 ns shift)"
+032_clock_tap_trials,2026-12-26,cd0a63d..7e731a3,tree stage + ECO round 1 + final ECO trials on run 031's databases,,,,,,,,"run 031's clk skew: ring controller 4's waiting-word gate tree 2 stages deeper (3.83 ns) and falling-edge elements 0.6-0.9 ns late from the clk pad's rise/fall difference (0.63 ns); late gates on earlier taps (tree stage leaves 3.10-3.77 to 2.98-3.59 ns; routed 2.85-3.93 to 3.06-3.43 ns); falling-edge taps in the final ECO (func skew 0.81 ns, flow extraction); a second whole-tree balancing in the final ECO made it 1.10 ns and was dropped; hold repaired on estimated clock nets missed by -0.11 to -0.49 ns once routed, hence a hold stage"
+033_clock_skew_run,2026-12-26,cd0a63d..7e731a3,sign-off (FAIL),0.056,0,0.043,0,0,81487,1407080,"clean clone of cd0a63d to the third ECO round (rounds -0.20, +0.02, +0.05 ns), moved to 7e731a3 for the two-stage final ECO (falling-edge taps, then hold); first final stage stopped on a Tcl error at 482f463; SIGNOFF FAIL: 28 pass, clocks fails on lockup_latch_2/GATE_N 180.7 ps at typical, routing top_layer tool row open; DRC 0, LVS clean, power 81.6 mW, IR 0.25%"
