@@ -312,7 +312,11 @@ the skew of ``clk`` in both modes. Each clock gate whose latest leaf comes more 
 after the target therefore takes, on its clock input, an earlier tap of the ungated tree: one
 within 400 um directly, or one up to 800 um away through a buffer of its own at the tap, so that
 the long wire loads that buffer and not the trunk. A further padding round then delays the
-leaves that this makes early. The test muxes take their taps the same way.
+leaves that this makes early. The RMII and SPI trees below their test muxes are then padded
+inside themselves toward the 90th percentile of their own leaves, since the RMII tree mixes
+plain registers with the gated FIFO entries (in run 033 its registers spread from 2.56 to
+3.03 ns at the slow corner in ``shift``, and its earliest set the skew of ``clk`` in that mode),
+and the test muxes take their taps the same way as the gates, by the trees' new mean.
 
 The first ECO round repeats this on the routed and extracted wires before its repairs, with the
 target taken again from the routed leaves, since global routes misjudge single leaves by up to
@@ -325,7 +329,21 @@ registers' mean arrival, measured from their own edge. The final ECO stage gives
 that comes more than 0.15 ns after the mean an earlier tap of the tree, on its clock pin or on
 the input of the inverter in front of it. This moves ``clk_cap_fall`` and the capture port's
 data about 0.9 ns earlier against ``cap_clk`` (5.15 to 4.17 ns at the slow corner in a trial on
-run 031's database), inside the port's 4.2 ns hold margin at the pins.
+run 031's database), inside the port's 4.2 ns hold margin at the pins. The lockup latches at
+the ends of the RMII and SPI chains open on the falling edge of their own clocks, which ``clk``
+drives through the test muxes in ``shift``; in run 033 they were the latest elements of ``clk``
+in that mode (3.65 ns against 3.54 ns for the next), so they take earlier taps of their own
+trees below the muxes in the same way. A falling-edge element is hung straight on a tap only
+within 150 um, and on a farther one through a buffer of its own halfway to the tap: run 033's
+clock stage hung ``lockup_latch_2`` straight on a tap about 400 um away, and its edge of
+180.7 ps at the typical corner failed the register clock pin limit of 150 ps.
+
+Where a clock net's pin is still over 0.55 ns at the final ECO and its driver is already the
+kit's strongest buffer, the slow edge comes from the wire: in run 033 a padding buffer below
+ring RAM 4 drove five split buffers above it through a route of about 1.7 mm round the macro's
+end (0.76 ns at the split buffers at the slow corner). Such a net gets a repeater at the
+centre of its global route guide farthest from both its driver and its loads, outside the
+macros.
 
 Resets
 ------

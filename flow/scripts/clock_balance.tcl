@@ -278,16 +278,24 @@ proc worst_arrival {iterm} {
   }
   return [expr {[$path arrival] * 1e9}]
 }
-proc clk_taps {} {
+# Taps of the ungated tree of clk: the nets of its clock buffers under the fan-out limit. Given
+# a root (a test mux), the taps of the tree below it, the root's own net among them.
+proc clk_taps {{root ""}} {
   set taps {}
-  set clk_pad [pad_of clk]
+  set own_net [expr {$root ne ""}]
+  if {$root eq ""} {
+    set root [pad_of clk]
+  }
   foreach net [[ord::get_db_block] getNets] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] || [sink_count $net] >= 8} {
+    if {$driver eq "NULL" || [sink_count $net] >= 8} {
+      continue
+    }
+    if {!($own_net && [$driver getInst] eq $root) && ![string match clkbuf_* [[$driver getInst] getName]]} {
       continue
     }
     set root_driver [[tree_root $net] getFirstOutput]
-    if {$root_driver eq "NULL" || [$root_driver getInst] ne $clk_pad} {
+    if {$root_driver eq "NULL" || [$root_driver getInst] ne $root} {
       continue
     }
     lappend taps $net [worst_arrival $driver] {*}[load_xy $driver]
@@ -308,21 +316,26 @@ proc best_tap {taps x y target} {
   return [list $best $best_error]
 }
 
-# Hang a clock input on the tap of the ungated clk tree whose arrival best matches the wanted
-# one: a tap within 400 um directly, with 0.15 ps a micron of wire; or, where none comes within
+# Hang a clock input on the tap of the ungated clk tree (or of the tree below root) whose arrival
+# best matches the wanted one: a tap within direct_um (400 um unless given) directly, with
+# 0.15 ps a micron of wire; or, where none comes within
 # CLOCK_PULL_TOLERANCE_NS of it, a tap within CLOCK_TAP_RADIUS_UM through a new buffer at the
 # tap's driver, so that the long wire loads the buffer and not the tree's trunk (CLOCK_TAP_BUFFER_NS
 # for the buffer). Pulling two gates straight onto a trunk net 800 um away made 40 registers of
 # another gate below that trunk 0.3 ns late on global routes. Returns the estimated arrival, or
-# nothing where no tap is earlier than current less the tolerance.
+# nothing where no tap is earlier than current less the tolerance. With midway, the buffer
+# stands halfway between the tap's driver and the input, so that each of the two wires is half
+# as long: for a single register clock pin, whose edge sign-off bounds at 150 ps at the typical
+# corner, where a gate's clock input is bounded only by the clock path's 0.6 ns.
 set ::tap_buffers 0
-proc hang_on_tap {iterm wanted current} {
+proc hang_on_tap {iterm wanted current {root ""} {direct_um 400} {midway 0}} {
   set tolerance $::env(CLOCK_PULL_TOLERANCE_NS)
   lassign [load_xy $iterm] x y
   set best ""
   set best_error 1e9
-  foreach {radius delay} [list 400 0.0 $::env(CLOCK_TAP_RADIUS_UM) $::env(CLOCK_TAP_BUFFER_NS)] {
-    foreach {net arrival tap_x tap_y} [clk_taps] {
+  set taps [clk_taps $root]
+  foreach {radius delay} [list $direct_um 0.0 $::env(CLOCK_TAP_RADIUS_UM) $::env(CLOCK_TAP_BUFFER_NS)] {
+    foreach {net arrival tap_x tap_y} $taps {
       set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
       set estimate [expr {$arrival + $delay + $distance * 0.15e-6}]
       set error [expr {abs($estimate - $wanted)}]
@@ -348,6 +361,10 @@ proc hang_on_tap {iterm wanted current} {
       set index [incr ::tap_buffers]
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_tap_$index]
+    if {$midway} {
+      set best_x [expr {($best_x + $x) / 2}]
+      set best_y [expr {($best_y + $y) / 2}]
+    }
     $buffer setLocation $best_x $best_y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block clknet_tap_$index]
@@ -446,4 +463,82 @@ proc retap_test_muxes {clk_mean {only_off 0}} {
         $current $tap $how $estimate $target]
     }
   }
+}
+
+# Balance the trees below the RMII and SPI test muxes inside themselves.
+# The RMII tree mixes plain registers with the gated FIFO entries, whose gates add one to three
+# stages: in run 033 its registers spread from 2.56 to about 3.2 ns at the slow corner in shift,
+# and its earliest plain registers (RMII receiver 1's state) set the skew of clk in shift with
+# the latest clock-gated registers of clk (3.54 ns), over the shift target of 1.0 ns
+# (specification, Clock tree targets). Each tree's leaves below its mux are padded toward the
+# CLOCK_BALANCE_PERCENTILE of their own mean arrivals, as clk's are; retap_test_muxes then sets
+# the mux's tap by the tree's new mean. Timed on the current parasitics, at the slow corner.
+proc tree_leaves {net var} {
+  upvar 1 $var leaves
+  set loads {}
+  set registers 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || [$inst findITerm Q] eq "NULL" || [[$inst getMaster] isBlock]} {
+      set registers 0
+      break
+    }
+    lappend loads $iterm
+  }
+  if {$registers && [llength $loads]} {
+    set sum 0.0
+    foreach iterm $loads {
+      set arrival [pin_arrival $iterm]
+      if {$arrival eq ""} {
+        error "no clock arrival at [$iterm getName /]"
+      }
+      set sum [expr {$sum + $arrival}]
+    }
+    dict set leaves [$net getName] [expr {$sum / [llength $loads]}]
+  }
+  foreach child [tree_child_nets $net] {
+    tree_leaves $child leaves
+  }
+}
+proc balance_test_trees {percentile step max_stages} {
+  # every arrival is read first; the parasitics are then estimated again from placement, for a
+  # tree whose nets were joined outside the resizer (the SRAM taps), before any buffer goes in
+  set trees {}
+  foreach mux {u_mux_rmii u_mux_spi} {
+    set root ""
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match *${mux}/u_mux [$inst getName]]} {
+        set root [[$inst findITerm X] getNet]
+      }
+    }
+    if {$root eq "" || $root eq "NULL"} {
+      error "no output net of the test mux $mux"
+    }
+    set leaves {}
+    tree_leaves $root leaves
+    if {![dict size $leaves]} {
+      error "no register leaf below the test mux $mux"
+    }
+    set arrivals [lsort -real [dict values $leaves]]
+    set target [lindex $arrivals [expr {int([llength $arrivals] * $percentile / 100.0)}]]
+    array unset latest
+    array set latest {}
+    latest_below $root $leaves latest
+    lappend trees [list $mux $root $leaves $target [array get latest] $arrivals]
+  }
+  estimate_parasitics -placement
+  set added 0
+  foreach tree $trees {
+    lassign $tree mux root leaves target latest_list arrivals
+    array unset latest
+    array set latest $latest_list
+    set padded [pad_subtree $root $target $step 0.0 $leaves latest $max_stages]
+    puts [format "%s: %d leaves, mean arrival %.2f to %.2f ns, target %.2f ns (percentile %s); %d buffers" \
+      $mux [dict size $leaves] [lindex $arrivals 0] [lindex $arrivals end] $target $percentile $padded]
+    incr added $padded
+  }
+  return $added
 }

@@ -367,7 +367,12 @@ foreach pair $macro_clocks {
 }
 check_constraints cts
 
-# give the RMII and SPI test muxes an early tap of clk (retap_test_muxes)
+# balance the trees below the RMII and SPI test muxes inside themselves (balance_test_trees),
+# then give the muxes an early tap of clk (retap_test_muxes)
+if {[balance_test_trees $::env(CLOCK_BALANCE_PERCENTILE) $::env(CLOCK_BALANCE_STEP_NS) 6]} {
+  detailed_placement
+}
+time_on_global_routes
 retap_test_muxes $clk_mean
 estimate_parasitics -placement
 report_clock_skew

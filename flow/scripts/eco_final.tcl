@@ -8,7 +8,8 @@
 # cells, and its reroutes made new misses as often as it mended old ones (run 029). This stage
 # therefore resizes cells where they stand, apart from the clock tree:
 # - each driver of a clock net whose pin is over 0.55 ns, under the 0.6 ns clock-path limit and
-#   the macros' own 0.595 ns, becomes a sg13g2_buf_16;
+#   the macros' own 0.595 ns, becomes a sg13g2_buf_16, and a net whose driver is one already
+#   gets a repeater halfway along its route (below);
 # - the falling-edge elements of clk take earlier taps of the tree (below);
 # - func setup at slow is repaired by sizing up and pin swaps alone, to a 0.1 ns margin;
 # - hold at both corners is then repaired as in the rounds, under the same setup margin, and
@@ -48,11 +49,38 @@ report_figures "func mode, final ECO, routed and extracted"
 # own, on the inverter's input. Earlier falling edges leave the lockup latches more hold at
 # their closing edge, and the capture port's data about 0.9 ns less of its 4.2 ns hold margin at
 # the pins (capture-phase check; clk_cap_fall 5.15 to 4.17 ns in a trial on run 031's database).
+# The lockup latches at the ends of the RMII and SPI chains open on the falling edge of their
+# own clocks, which clk drives through the test muxes in shift: in run 033 they set the skew of
+# clk in shift (lockup_latch_7 and 8 at 3.65 ns against the earliest register at 2.56 ns and
+# the next latest at 3.54 ns, slow corner), so each of them takes an earlier tap of its own
+# tree below the test mux in the same way, which moves it in both modes.
 proc pull_falling_elements {} {
-  set clock [get_clocks clk]
+  set pulled 0
+  foreach {name root} [list clk [pad_of clk] rmii_ref_clk [test_mux u_mux_rmii] spi_sclk [test_mux u_mux_spi]] {
+    incr pulled [pull_falling_of $name $root]
+  }
+  puts "$pulled falling-edge elements on earlier taps"
+  return $pulled
+}
+
+proc test_mux {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *${name}/u_mux [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no test mux $name"
+}
+
+# The falling-edge elements of one clock, on earlier taps of its tree below root. The taps of
+# clk are its ungated tree's (root is then its pad); those of the RMII and SPI clocks lie below
+# their test muxes, whose output nets are taps too, so that the move holds in both modes.
+proc pull_falling_of {name root} {
+  set clock [get_clocks $name]
   set fall_edge [expr {[lindex [$clock waveform] 1] * 1e9}]
-  set mean [mean_clock_arrival clk slow]
+  set mean [mean_clock_arrival $name slow]
   set tolerance $::env(CLOCK_PULL_TOLERANCE_NS)
+  set tree_root [expr {$name eq "clk" ? "" : $root}]
   set late {}
   foreach pin [all_registers -fall_clock $clock -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -83,24 +111,108 @@ proc pull_falling_elements {} {
   set pulled 0
   foreach entry $moves {
     lassign $entry iterm moved lateness current
-    set result [hang_on_tap $moved [expr {$current - $lateness}] $current]
+    # A direct tap only within CLOCK_FALL_DIRECT_UM: run 033's clock stage hung lockup_latch_2
+    # straight on a tap net about 400 um away, whose edge at the latch was 180.7 ps at the
+    # typical corner against sign-off's 150 ps for a register clock pin. Farther taps get a
+    # buffer of their own halfway to the tap (lockup latches 4 and 5 came next in run 033, at 137
+    # and 128 ps).
+    set result [hang_on_tap $moved [expr {$current - $lateness}] $current $tree_root $::env(CLOCK_FALL_DIRECT_UM) 1]
     # The timer's paths, which the taps' arrivals are read from, are brought up to date.
     report_worst_slack -max > /dev/null
     if {![llength $result]} {
-      puts [format "%s: %.2f ns after the mean, no earlier tap of clk" [$iterm getName /] $lateness]
+      puts [format "%s: %.2f ns after the mean, no earlier tap of %s" [$iterm getName /] $lateness $name]
       continue
     }
     lassign $result estimate tap how
     incr pulled
-    puts [format "%s: falling edge %.2f ns after the mean of %.2f ns; %s from %.2f ns to %s %s (%.2f ns estimated)" \
-      [$iterm getName /] $lateness $mean [$moved getName /] $current $tap $how $estimate]
+    puts [format "%s: falling edge of %s %.2f ns after the mean of %.2f ns; %s from %.2f ns to %s %s (%.2f ns estimated)" \
+      [$iterm getName /] $name $lateness $mean [$moved getName /] $current $tap $how $estimate]
   }
-  puts "$pulled falling-edge elements of clk on earlier taps"
+  puts "$pulled falling-edge elements of $name on earlier taps"
   return $pulled
 }
 
-# clock nets: strengthen the driver of each net with a pin over the bound
+# Give a clock net whose driver is already a sg13g2_buf_16 a repeater halfway along its route.
+# Such a net's edge is slow because of its wire, not its driver: in run 033, a padding
+# sg13g2_buf_16 of the first ECO round below ring RAM 4 drove five split buffers above it, and
+# the macro's obstructions turned the 400 um between them into a route of about 1.7 mm round the
+# macro's end, whose edge at the split buffers was 0.76 ns at the slow corner against the clock
+# path limit of 0.6 ns. The repeater stands at the centre of the net's global route guide that is
+# farthest from both the driver and the loads' centre (the detour's turn), outside the macros,
+# and drives every load; a net whose guides come no farther than 100 um from either end is left.
+proc repeat_detoured_net {net} {
+  set block [ord::get_db_block]
+  lassign [load_xy [$net getFirstOutput]] driver_x driver_y
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      lassign [load_xy $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set load_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set load_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set best ""
+  set best_score 100000
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inside 0
+    foreach macro $macros {
+      if {$x >= [$macro xMin] - 5000 && $x <= [$macro xMax] + 5000 && $y >= [$macro yMin] - 5000
+          && $y <= [$macro yMax] + 5000} {
+        set inside 1
+        break
+      }
+    }
+    set score [expr {min(abs($x - $driver_x) + abs($y - $driver_y), abs($x - $load_x) + abs($y - $load_y))}]
+    if {!$inside && $score > $best_score} {
+      set best [list $x $y]
+      set best_score $score
+    }
+  }
+  if {$best eq ""} {
+    puts "[$net getName]: no guide more than 100 um from both ends outside the macros; left as it is"
+    return 0
+  }
+  lassign $best x y
+  # made in the database, as hang_on_tap does, since the resizer's insertion stops on the
+  # resized nets' mixed parasitics (EST-0104)
+  set index 0
+  while {[$block findInst clkbuf_repeat_$index] ne "NULL" || [$block findNet clknet_repeat_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_repeat_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set repeated [odb::dbNet_create $block clknet_repeat_$index]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $repeated
+  }
+  [$buffer findITerm X] connect $repeated
+  [$buffer findITerm A] connect $net
+  puts [format "%s: repeater at (%.0f, %.0f) um, %.0f um from the driver and %.0f um from the loads' centre by the guides" \
+    [$net getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+    [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}] [expr {(abs($x - $load_x) + abs($y - $load_y)) / 1000.0}]]
+  return 1
+}
+
+# clock nets: strengthen the driver of each net with a pin over the bound, or give it a repeater
+# where the driver is already a sg13g2_buf_16
 set strengthened {}
+set detoured {}
 foreach pin [get_pins -hierarchical *] {
   if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} {
     continue
@@ -116,8 +228,14 @@ foreach pin [get_pins -hierarchical *] {
   }
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
-  if {![string match sg13g2_buf_* $master] || $master eq "sg13g2_buf_16"
-      || [dict exists $strengthened [$inst getName]]} {
+  if {$master eq "sg13g2_buf_16"} {
+    if {![dict exists $detoured [$net getName]]} {
+      puts [format "%s: %.3f ns behind %s, already sg13g2_buf_16" [get_full_name $pin] $slew [$inst getName]]
+      dict set detoured [$net getName] $net
+    }
+    continue
+  }
+  if {![string match sg13g2_buf_* $master] || [dict exists $strengthened [$inst getName]]} {
     continue
   }
   replace_cell [sta::find_instance [$inst getName]] sg13g2_buf_16
@@ -126,6 +244,11 @@ foreach pin [get_pins -hierarchical *] {
     [$inst getName] $master]
 }
 puts "[dict size $strengthened] clock drivers strengthened"
+set repeated 0
+foreach net [dict values $detoured] {
+  incr repeated [repeat_detoured_net $net]
+}
+puts "$repeated clock nets given a repeater"
 # The resizer stops on the changed nets' mixed parasitics (EST-0104) unless they are read again.
 read_extracted $spef_route
 
