@@ -336,7 +336,9 @@ in that mode (3.65 ns against 3.54 ns for the next), so they take earlier taps o
 trees below the muxes in the same way. A falling-edge element is hung straight on a tap only
 within 150 um, and on a farther one through a buffer of its own halfway to the tap: run 033's
 clock stage hung ``lockup_latch_2`` straight on a tap about 400 um away, and its edge of
-180.7 ps at the typical corner failed the register clock pin limit of 150 ps.
+180.7 ps at the typical corner failed the register clock pin limit of 150 ps. Below a test mux
+every tap is through a buffer, since the mux's own net is driven by its ``sg13g2_mux2_2``
+(157 ps at ``lockup_latch_7`` hung straight on it, in a trial on run 033's database).
 
 Where a clock net's pin is still over 0.55 ns at the final ECO and its driver is already the
 kit's strongest buffer, the slow edge comes from the wire: in run 033 a padding buffer below

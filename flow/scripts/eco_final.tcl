@@ -81,6 +81,10 @@ proc pull_falling_of {name root} {
   set mean [mean_clock_arrival $name slow]
   set tolerance $::env(CLOCK_PULL_TOLERANCE_NS)
   set tree_root [expr {$name eq "clk" ? "" : $root}]
+  # Below a test mux every tap is through a buffer: the mux's own net is its sg13g2_mux2_2's,
+  # and lockup_latch_7 hung straight on it saw a 156.9 ps edge at the typical corner (trial on
+  # run 033's database).
+  set direct_um [expr {$name eq "clk" ? $::env(CLOCK_FALL_DIRECT_UM) : 0}]
   set late {}
   foreach pin [all_registers -fall_clock $clock -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -116,7 +120,7 @@ proc pull_falling_of {name root} {
     # typical corner against sign-off's 150 ps for a register clock pin. Farther taps get a
     # buffer of their own halfway to the tap (lockup latches 4 and 5 came next in run 033, at 137
     # and 128 ps).
-    set result [hang_on_tap $moved [expr {$current - $lateness}] $current $tree_root $::env(CLOCK_FALL_DIRECT_UM) 1]
+    set result [hang_on_tap $moved [expr {$current - $lateness}] $current $tree_root $direct_um 1]
     # The timer's paths, which the taps' arrivals are read from, are brought up to date.
     report_worst_slack -max > /dev/null
     if {![llength $result]} {
