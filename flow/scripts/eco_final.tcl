@@ -25,6 +25,7 @@ source $::env(FLOW_DIR)/scripts/eco.tcl
 
 set clock_slew_bound 0.55
 set sizing_margin 0.1
+set final_long_net_slew 0.75
 
 run_step extract_route
 set ::stage_corners {slow fast}
@@ -271,8 +272,64 @@ if {![info exists ::env(ECO_FINAL_CLOCK)] || $::env(ECO_FINAL_CLOCK)} {
   }
 }
 
-# setup by sizing alone, then hold as in the rounds
+# setup-critical long nets
+# Sizing alone did not hold on the routed wires: in the release run's clock stage (run 035) it
+# took func setup at slow from -0.276 to +0.107 ns with three cells sized up and five pin swaps,
+# and the routed and extracted result was -0.306 ns on the same path (the resized cells' nets
+# are estimated again from placement, which misses a route's detour round the macros). That path in ring controller 4 passes two sg13g2_nand2b_2 gates driving 0.175
+# and 0.185 pF of routed wire, with 0.86 and 0.91 ns edges, under the rounds' long-net bound
+# (LONG_NET_SLEW_NS, 1.0 ns). Each output pin over final_long_net_slew on a path with less than
+# the sizing margin of setup slack therefore gets a buffer beside its driver that takes the
+# wire, as a round's long nets do (drive_long_nets), and a weak buffer is made sg13g2_buf_8; the
+# driver then sees only the buffer.
+proc drive_critical_long_nets {bound margin} {
+  set driven 0
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $bound || [sta::is_clock $pin]} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack >= $margin} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    set master [[$inst getMaster] getName]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]
+        || [string match sg13g2_IOPad* $master] || [string match sg13g2_tie* $master]
+        || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    # a weak buffer is made strong where it stands, as in the rounds
+    if {[string match sg13g2_buf_* $master] && $master ne "sg13g2_buf_8" && $master ne "sg13g2_buf_16"} {
+      replace_cell [sta::find_instance [$inst getName]] sg13g2_buf_8
+      puts [format "%s (%s): %.2f ns at the driver, %.3f ns of setup slack, made sg13g2_buf_8" \
+        [$iterm getName /] $master $slew $slack]
+      incr driven
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "no place for [$iterm getName /]"
+    }
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_8 -buffer_name long_net \
+      -net_name long_wire -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    puts [format "%s (%s): %.2f ns at the driver, %.3f ns of setup slack, buffered" [$iterm getName /] \
+      $master $slew $slack]
+    incr driven
+  }
+  puts "$driven setup-critical long nets given a buffer at their driver"
+  return $driven
+}
+
+# setup by sizing alone, after the critical long nets, then hold as in the rounds
 set held [hold_capture_pads 1]
+drive_critical_long_nets $final_long_net_slew $sizing_margin
 repair_timing -setup -setup_margin $sizing_margin -sequence "sizeup,swap" -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin $::env(HOLD_SETUP_MARGIN_NS)
 release $held
