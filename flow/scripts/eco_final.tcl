@@ -282,8 +282,12 @@ if {![info exists ::env(ECO_FINAL_CLOCK)] || $::env(ECO_FINAL_CLOCK)} {
 # the sizing margin of setup slack therefore gets a buffer beside its driver that takes the
 # wire, as a round's long nets do (drive_long_nets), and a weak buffer is made sg13g2_buf_8; the
 # driver then sees only the buffer.
+# Every pin is chosen before the first change, since the timer estimates a new buffer's wire
+# from placement: after the first of run 035's clock stage, the pins further along its path
+# no longer read under the margin.
 proc drive_critical_long_nets {bound margin} {
   set driven 0
+  set chosen {}
   foreach pin [get_pins -hierarchical * -filter "direction == output"] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $bound || [sta::is_clock $pin]} {
@@ -293,6 +297,10 @@ proc drive_critical_long_nets {bound margin} {
     if {$slack eq "" || $slack >= $margin} {
       continue
     }
+    lappend chosen [list $pin $slew $slack]
+  }
+  foreach entry $chosen {
+    lassign $entry pin slew slack
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL"} {
       continue
