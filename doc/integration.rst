@@ -8,18 +8,10 @@ from the 16-bit capture port. Larger loggers fit several parts. These notes are 
 engineers who bond it, lay out its board or join several parts in one logger. What is seen
 at the pins and in the registers is specified in the Gomti-TCU interface document.
 
-The figures below come from run 031, the release candidate run (run record "Release
-candidate run"), where it is named, and otherwise from run 017, the first whole sign-off of
-the frozen RTL, whose pad ring and floorplan run 031 keeps. Run 031's sign-off verdict is
-SIGNOFF OPEN, with one item under a 'tool:' row, so it is not signed off (README, Status); the
-figures of a signed-off release replace every figure here.
-
-Run 033, the later whole run (run record "Whole run with the clock taps"), balances the clock
-tree closer and fails sign-off's clocks check on one register clock pin, so run 031 stays the
-candidate for these notes. Where run 033 differs for integration: its capture port launches
-the data about 0.9 ns earlier against ``cap_clk`` (the falling-edge clock of the output
-registers takes an earlier tap), which leaves 3.55 ns of hold at the pins at slow and 3.70 ns at fast beyond the 2 ns (run 031: 4.47 and 4.16 ns) and 11.09 ns of setup at slow; its power in the workload window is 81.6 mW
-(50.9 mW in the core), and its static drop 2.69 mV (0.22%) on VDD and 2.95 mV (0.25%) on VSS.
+The figures below come from run 035, the release run of release 1.0 (run record "Release
+run"), where it is named, and otherwise from run 017, the first whole sign-off of the frozen
+RTL, whose pad ring and floorplan run 035 keeps. Run 035's sign-off verdict is SIGNOFF OPEN,
+with one item under a 'tool:' row, so it is not signed off (README, Status).
 
 Supplies
 --------
@@ -162,7 +154,7 @@ The host samples ``cap_data``, ``cap_valid`` and ``cap_last`` at each rising edg
 that raises ``cap_clk``, and needs 7 ns of setup and 2 ns of hold at its pins from the host
 and the board together. Every pin of the port, ``cap_clk`` included, is timed into 10 pF of
 board load. The own check ``capture-phase`` measured these figures at the pins on the
-extracted layout of run 031, with 5% derates (Gomti-TCU own sign-off checks, Latest
+extracted layout of run 035, with 5% derates (Gomti-TCU own sign-off checks, Latest
 results).
 
 .. list-table::
@@ -174,24 +166,24 @@ results).
      - Worst setup
      - Worst hold
    * - slow
-     - 7.88 to 8.79 ns
-     - 5.61 to 6.00 ns
-     - 10.11 ns
-     - 4.47 ns
+     - 7.92 to 8.83 ns
+     - 4.80 to 5.19 ns
+     - 10.95 ns
+     - 3.70 ns
    * - typical
-     - 4.91 to 5.48 ns
-     - 5.07 to 5.30 ns
-     - 11.20 ns
-     - 4.25 ns
+     - 4.94 to 5.51 ns
+     - 4.51 to 4.74 ns
+     - 11.78 ns
+     - 3.72 ns
    * - fast
-     - 3.40 to 3.79 ns
-     - 4.77 to 4.91 ns
-     - 11.82 ns
-     - 4.16 ns
+     - 3.42 to 3.82 ns
+     - 4.36 to 4.50 ns
+     - 12.26 ns
+     - 3.76 ns
 
 The change times are each pin's midpoint between its early and late arrival, from the
-earliest pin to the latest. Beyond the 7 ns and 2 ns, the port leaves 3.11 ns of setup
-(slow) and 2.16 ns of hold (fast), and a skew between the ``cap_clk`` trace and a data trace
+earliest pin to the latest. Beyond the 7 ns and 2 ns, the port leaves 3.95 ns of setup
+(slow) and 1.70 ns of hold (slow), and a skew between the ``cap_clk`` trace and a data trace
 on the board comes out of these margins. Route the 19 lines with matched length and load.
 The kit's tables of the output pad reach 30 pF, but its Liberty limit is 2.63 pF at the slow
 corner, and no load above the 10 pF that sign-off timed is covered (Gomti-TCU specification,
@@ -350,7 +342,7 @@ after a rising edge of ``clk`` at the pin, and strobes the outputs up to 15 ns b
 next one (Gomti-TCU specification, Test). A pulse with ``scan_en`` low captures the
 functional state at the same clock.
 
-The own check ``scan-shift`` traced the chains in the final netlist of run 031, with all
+The own check ``scan-shift`` traced the chains in the final netlist of run 035, with all
 9,716 scan flops on them, and shifted a 300-bit pattern through each intact (Gomti-TCU own
 sign-off checks, Latest results). No chain inverts its data. Lockup latches join the
 falling-edge capture registers to the rising-edge chains and add no clock. Chain 0 holds
@@ -422,39 +414,40 @@ Power and static drop
 
 Sign-off measured power at the typical corner in a window of about 212 us of the sustained
 workload run, inside the drain of the rings after a trigger, with every bus at full load
-(README, Targets and results). Run 031's workload run starts all CAN channels together; run
+(README, Targets and results). Run 035's workload run starts all CAN channels together; run
 017's started them staggered.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run 031
+     - Run 035
      - Run 017
    * - Total power at the workload window, typical corner
-     - 80.1 mW
+     - 81.6 mW
      - 75.5 mW
    * - Core, of which clock, sequential and SRAMs
-     - 49.5 mW (25.0, 16.9 and 4.3 mW), about 41 mA from VDD at 1.2 V
+     - 50.9 mW (26.4, 16.9 and 4.3 mW), about 42 mA from VDD at 1.2 V
      - 45.1 mW (21.2, 16.9 and 4.3 mW), about 38 mA from VDD at 1.2 V
    * - Pads
      - 30.7 mW
      - 30.4 mW
    * - Static drop on VDD, fed at every core supply pad
-     - 2.86 mV (0.24%), against 19 mV (1.6%) allowed at the power-virus power
+     - 2.82 mV (0.235%), against 19 mV (1.6%) allowed at the power-virus power
      - 2.15 mV (0.18%)
    * - Static drop on VSS
-     - 2.91 mV (0.24%)
+     - 2.98 mV (0.248%)
      - 1.74 mV (0.15%)
 
 Run 028, on the present grid with the earlier placement, measured 46.3 mW of core power and
-a static drop of 0.19% on VDD and 0.20% on VSS. Run 031's clock power is 3.8 mW higher than
-run 017's: its tree is deeper (the cells are spread wider, at a placement density of 0.48).
+a static drop of 0.19% on VDD and 0.20% on VSS. Run 035's clock power is 5.2 mW higher than
+run 017's: its tree is deeper (the cells are spread wider, at a placement density of 0.48),
+and balanced with padding buffers (specification, Clocks, Clock tree targets).
 
 The static analysis leaves out the pads' own current and does not analyse IOVDD and IOVSS.
 The workload run did not reach the specification's estimate of the power-virus power
 (130 mW, Gomti-TCU specification, Power grid), so size the board's supplies for that
-estimate until the final release gives its own figures.
+estimate, which no run has measured.
 
 Models behind the figures
 -------------------------
@@ -470,7 +463,7 @@ These figures rest on typical-only or abstract models, and are estimates:
   inner supply grids are not modelled.
 - The SRAM paths are timed on the kit's Liberty models of the macros. Their fast view is
   characterised at -55 C, the nearest to the fast corner's -40 C. The worst setup path of
-  run 017 ended at an SRAM data pin; run 031's lies inside a CAN receiver.
+  run 017 ended at an SRAM data pin; run 035's lies inside the stamp filter.
 - The kit's extraction rules are nominal. The slow and fast corners scale the extracted
   capacitance by 1.12 and 0.88.
 - The BIST run on the final netlist uses the kit's behavioural models of the SRAMs.
@@ -517,5 +510,5 @@ and lists every view with its size and time in ``views.txt``.
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The target
 then reads the netlist, parasitics and constraints back in OpenSTA alone at every corner in
-both modes. On the views of run 031 that read-back gave func setup +0.106 ns at slow and
-hold +0.050 ns (shift) and +0.051 ns (func) at fast, sign-off's figures of run 031.
+both modes. On the views of run 035 that read-back gave func setup +0.067 ns at slow and
+hold +0.046 ns (shift) and +0.049 ns (func) at fast.

@@ -193,27 +193,9 @@ Each check was run once on a damaged copy, and failed.
 Latest results
 --------------
 
-The checks ran at the end of ``make signoff`` on run 033 (run record "Whole run with the
-clock taps"), on its final netlist, database with the sign-off run's extracted parasitics, GDS
-and DEF:
-
-- ``scan-shift``, ``four-state-rtl``, ``four-state-netlist``, ``tm2-spacing`` and
-  ``capture-phase`` pass; the capture port leaves 3.55 ns of hold at slow and 3.70 ns at fast
-  beyond the 2 ns needed, and 11.09 ns of setup at slow.
-- ``layout-figures`` fails on the shift target: the skew of ``clk`` at slow is 0.657 ns in func
-  (2.880 to 3.537 ns over 9,257 registers), against 0.8 ns, met, and 1.083 ns in shift (2.564
-  to 3.647 ns over 9,725), against 1.0 ns. The SRAM clock pins lead the registers' mean by
-  0.584 ns.
-- ``clock-slew`` fails: five tree pins at 0.754 to 0.762 ns at slow, 0.6 ns allowed, the
-  inputs of five split buffers of ring controller 4 on one net that a padding buffer drives
-  from about 400 um away.
-- ``ir-maps``, ``signal-layers`` and ``bist-final`` pass: worst static drop 2.69 mV (0.224%)
-  on VDD and 2.95 mV (0.246%) on VSS (``doc/images/ir_VDD_run033.png``, ``ir_VSS_run033.png``);
-  80,944 routed signal and clock nets on Metal1 to Metal5; 9 of 9 macros pass BIST on the final
-  netlist.
-
-The results of run 031 follow. All passed there but ``layout-figures``, which failed on both
-clk skew targets.
+The checks ran at the end of ``make signoff`` on run 035, the release run (run record "Release
+run"), on its final netlist, database with the sign-off run's extracted parasitics, GDS and
+DEF. Every check passes.
 
 .. list-table::
    :header-rows: 1
@@ -234,40 +216,42 @@ clk skew targets.
      - PASS: the same run on the kit's cell models, no unknown output
    * - ``clock-slew``
      - final database, extracted
-     - PASS: 22,176 clock tree pins in ``func`` and 22,160 in ``shift``, the board side of
-       the pads left out; worst 0.470 ns at slow (``u_clock_divider/u_clk_cap_buf/A``),
-       0.333 ns at typical, 0.290 ns at fast; none over 0.6 ns
+     - PASS: 23,329 clock tree pins in ``func`` and 23,313 in ``shift``, the board side of
+       the pads left out; worst 0.508 ns at slow (``u_clock_divider/u_clk_cap_buf/A``),
+       0.394 ns at typical, 0.347 ns at fast; none over 0.6 ns (run 033: five pins at up to
+       0.762 ns)
    * - ``tm2-spacing``
      - final GDS
      - PASS: 234 TopMetal2 shapes wider than 5 um, pad straps included, no place under 5 um
    * - ``capture-phase``
      - final database, extracted
-     - PASS: worst setup 10.11 ns and hold 4.47 ns (slow), 11.20 and 4.25 ns (typical),
-       11.82 and 4.16 ns (fast); at the slow corner the outputs change 5.61 to 6.00 ns after
-       ``cap_clk`` rises, 1.27 to 1.66 ns later than half a cycle
+     - PASS: worst setup 10.95 ns and hold 3.70 ns (slow), 11.78 and 3.72 ns (typical),
+       12.26 and 3.76 ns (fast); at the slow corner the outputs change 4.80 to 5.19 ns after
+       ``cap_clk`` rises, 0.45 to 0.85 ns later than half a cycle
    * - ``layout-figures``
      - final database, extracted
-     - FAIL against 0.8 ns (``func``) and 1.0 ns (``shift``): utilization 63.5%, 80,897
-       cells; ``clk`` skew at slow 1.091 ns over 9,257 registers in ``func`` and 1.468 ns
-       over 9,725 in ``shift``, 0.759 and 0.973 ns at typical, 0.557 and 0.672 ns at fast.
-       The SRAM clock pins' mean is 0.548 ns ahead of the registers' mean at slow (target
+     - PASS against 0.8 ns (``func``) and 1.0 ns (``shift``): utilization 63.9%, 81,415
+       cells; ``clk`` skew at slow 0.517 ns over 9,257 registers in ``func`` and 0.581 ns
+       over 9,725 in ``shift``, 0.350 and 0.410 ns at typical, 0.282 and 0.316 ns at fast.
+       The SRAM clock pins' mean is 0.604 ns ahead of the registers' mean at slow (target
        0.6 ns)
    * - ``ir-maps``
      - ``ir/`` of the sign-off run
-     - PASS: VDD 2.86 mV (0.24%), VSS 2.92 mV (0.24%); hottest VDD instances north of the
-       centre at (1,620, 1,856) um, hottest VSS at (723, 1,837) um; maps
-       ``doc/images/ir_VDD_run031.png``, ``ir_VSS_run031.png``
+     - PASS: VDD 2.82 mV (0.235%), VSS 2.98 mV (0.248%); hottest VDD instances west at
+       (692, 1,614) um, hottest VSS north-west at (715 to 727, 1,837) um, beside ring RAM 4;
+       maps ``doc/images/ir_VDD_run035.png``, ``ir_VSS_run035.png``
    * - ``signal-layers``
      - final DEF
-     - PASS: 80,364 routed signal and clock nets on Metal1 to Metal5, 50 ports on bond pads
+     - PASS: 80,862 routed signal and clock nets on Metal1 to Metal5, 50 ports on bond pads
    * - ``bist-final``
      - final netlist
-     - PASS: 9 of 9 macros written and read back by the BIST
+     - PASS: 9 of 9 macros written and read back by the BIST, 0 bench errors
 
-The ``clk`` latency of run 031 at the slow corner is given by branch below, in ns. The
+The ``clk`` latency of run 035 at the slow corner is given by branch below, in ns. The
 plain, gated and SRAM branches are the same in both modes, and the test clock mux branches
 carry ``clk`` in ``shift`` only. The SRAM row counts the 11 functional and 11 BIST clock
-pins, which are not in the skew. Run 017 had 2.11 ns of skew in ``func`` at slow.
+pins, which are not in the skew. Run 031 had 1.091 ns of skew in ``func`` and 1.468 ns in
+``shift`` at slow, run 017 2.11 ns in ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -278,38 +262,40 @@ pins, which are not in the skew. Run 017 had 2.11 ns of skew in ``func`` at slow
      - Mean
      - Largest
    * - plain
-     - 3,318
-     - 2.735
-     - 2.973
-     - 3.706
+     - 3,319
+     - 2.870
+     - 3.108
+     - 3.320
    * - clock-gated
-     - 5,939
-     - 2.783
-     - 3.006
-     - 3.826
+     - 5,938
+     - 2.966
+     - 3.159
+     - 3.387
    * - SRAM
      - 22
-     - 2.373
-     - 2.446
-     - 2.728
+     - 2.459
+     - 2.537
+     - 2.619
    * - ``u_mux_cap_fall``
      - 20
-     - 2.712
-     - 2.737
-     - 2.798
+     - 2.806
+     - 2.833
+     - 2.894
    * - ``u_mux_rmii``
      - 357
-     - 3.104
-     - 3.475
-     - 4.180
+     - 2.965
+     - 3.029
+     - 3.087
    * - ``u_mux_spi``
      - 91
-     - 2.962
-     - 3.031
-     - 3.750
+     - 3.037
+     - 3.079
+     - 3.130
 
-A few registers set both ends. The earliest pins are ring controller 3's write pointer
-(2.735 ns, plain), and in ``shift`` the capture output registers behind ``u_mux_cap_fall``
-(2.712 ns). The latest are ring controller 4's waiting words behind their clock gate
-(3.826 ns), and in ``shift`` lockup latch 7 behind ``u_mux_rmii`` (4.180 ns). Sign-off judges
-the skew only at the registers on port paths, where it passes in both modes.
+The earliest pins are the capture buffer's read pointer and the capture RAM's read register
+(2.870 ns, plain), and in ``shift`` the capture output registers behind ``u_mux_cap_fall``
+(2.806 ns). The latest are the stamp filter's identifier words of channel 10 behind their
+clock gate (3.387 ns). The lockup latches of the RMII and SPI chains, the latest in run 033
+(3.65 ns), take earlier taps below their test muxes, and the RMII branch, 2.564 to 3.647 ns in
+run 033, spreads 0.12 ns. Sign-off judges the skew only at the registers on port paths, where
+it passes in both modes.

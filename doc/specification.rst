@@ -505,6 +505,15 @@ the nearest deadline first, for the failing workload run with the CAN channels s
 together (Verification). It changes only the search order in ``stamp_filter`` and leaves
 the outline as it is. The frozen RTL is now that of commit aaab9db.
 
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is commit 2d1f925, the frozen RTL of commit aaab9db with the flow of that commit,
+and its layout is that of run 035 (run record "Release run"). Its sign-off verdict is SIGNOFF
+OPEN: every check passes but the routing check's ``top_layer`` item, which counts the bond
+pads' ports on TopMetal2 and stands under a 'tool:' row. Release 1.0 is therefore not signed
+off. Every own check passes on its database.
+
 Power grid
 ----------
 

@@ -7,24 +7,21 @@ after a trigger streams them to a host, oldest first, over a 16-bit source-synch
 capture port at 57.5 MHz. The host configures it over SPI. The core runs at 115 MHz in a
 68-pad ring with nine SRAM macros.
 
-<img src="doc/images/gomti_tcu_layout_run033.png" alt="Final layout of run 033" width="400">
+<img src="doc/images/gomti_tcu_layout_run035.png" alt="Final layout of run 035" width="400">
 
-Final layout of run 033.
+Final layout of run 035, the release run of release 1.0.
 
-**Status: not signed off, and not released.** Run 033 ran `make signoff` from a clean
-checkout of commit cd0a63d (the frozen RTL of commit aaab9db) through the third ECO round; the
-checkout was moved forward for the final ECO stage only, to commit 7e731a3, with the earlier
-stages' outputs kept (runs/ has the record of what ran at which commit). The figures below come from run 033 unless another run is
-named. Its verdict is SIGNOFF FAIL: 28 checks pass; the clocks check fails on one
-register clock pin, `lockup_latch_2/GATE_N`, whose edge is 180.7 ps at the typical corner
-against 150 ps (the final ECO hung it straight on a tap 400 um away); and the routing check's
-`top_layer` stays under its `tool:` row in `signoff/pending` (it counts the bond pads' ports as
-wires above Metal5). Run 031, the run before, had SIGNOFF OPEN with only that `tool:` row
-open, and remains the best verdict; its layout is `doc/images/gomti_tcu_layout_run031.png`.
-Only SIGNOFF PASS is signed off, so the design is not signed off and release 1.0 is not
-marked. The own checks `layout-figures` (the shift skew target) and `clock-slew` (five tree
-pins) fail, so `make signoff` fails as a whole; every other own check passes (Gomti-TCU own
-sign-off checks, Latest results).
+**Release 1.0, not signed off.** Release 1.0 is commit 2d1f925 with the layout of run 035.
+Run 035 ran `make signoff` from a clean checkout of commit 1837a55 (the frozen RTL of commit
+aaab9db) through the third ECO round; the checkout was moved forward for the two final ECO
+stages only, to commit 2d1f925; the commits between the two change only the final ECO script,
+which no earlier stage reads, and documents (runs/ has the record of what ran at which commit
+and how long each stage took). Its verdict is SIGNOFF OPEN, with 29 checks passing: every
+check passes but the routing check's `top_layer` item, which stays under its `tool:` row in
+`signoff/pending` (it counts the bond pads' ports on TopMetal2 as wires above Metal5). Only SIGNOFF PASS signs a design off, so release 1.0 is not signed off,
+and `signoff run --release` was not run. Every own check passes on run 035's database (Gomti-TCU
+own sign-off checks, Latest results). The figures below come from run 035 unless another run
+is named.
 
 **RTL freeze.** The RTL is frozen from the commit that declares it here and in the
 specification (Floorplan, RTL freeze); its RTL was that of commit 02f39e6, and is now that
@@ -36,35 +33,35 @@ square. A later RTL change needs a reason from a report, a review finding or a f
 
 Figures at the slow corner include 5% derates early and late, 250 ps of setup uncertainty,
 scan flops and clock gates. Sign-off's figures are on extracted wires, one corner a session.
-Run 033 is the whole run of commit cd0a63d with the final ECO stage of commit 7e731a3; run 031
-is the run before it (commit 9d6b61d with the final ECO stage of commit 7dbed75, SIGNOFF OPEN),
-and run 027 the last whole run before the placement density change.
+Run 035 is the release run (commit 1837a55 with the final ECO stages of commit 2d1f925); run
+033 is the whole run before it (SIGNOFF FAIL on one register clock pin), run 031 the one before
+that (SIGNOFF OPEN), and run 027 the last whole run before the placement density change.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Func setup, slow corner | no negative slack | +0.056 ns, on the stamp filter's clear broadcast (run 031: +0.106 ns; run 027: -2.89 ns) | 033 |
-| Func setup, typical and fast | no negative slack | +2.96 ns and +3.34 ns | 033 |
-| Hold, both modes, every corner | no negative slack | worst +0.043 ns (shift, fast); func +0.050 ns at fast, +0.138 ns at slow | 033 |
-| Scan shift | 40 ns | setup +7.37 ns at slow | 033 |
-| Clocks | clock pin slew 150 ps at typical; port registers near their mean arrival | fails on one pin: `lockup_latch_2/GATE_N` 180.7 ps at typical in both modes, the other 9,724 under 150 ps (run 031: pass) | 033 |
-| Clock tree targets | clk skew 0.8 ns (func), 1.0 ns (shift) at slow; SRAM clock pins 0.6 ns ahead; 0.6 ns clock-path transition | func skew 0.657 ns at slow over 9,257 registers (2.88 to 3.54 ns), met (run 031: 1.09 ns); shift 1.083 ns (2.56 to 3.65 ns), a miss by 0.083 ns (run 031: 1.47 ns); SRAM clock pins 0.58 ns ahead of the registers' mean; clock-path slew: 5 pins over 0.6 ns at slow, worst 0.762 ns at split buffer inputs in ring controller 4 (own checks layout-figures and clock-slew; run 031: none over) | 033 |
-| Electrical | Liberty's and the SDC's limits | pass, no pin over (run 031: pass; its third ECO round: ring RAM 4's clock pins at 0.93 ns) | 033 |
-| Parasitics | every loaded net extracted | pass | 033 |
-| Cells | about 31,000 placed (the plan's estimate) | 58,093 synthesized and 81,487 placed (sign-off's counts); by the project's classes (scripts/cell_classes.tcl): 53,739 logic, 6,819 tie, 6,530 tree, 2,454 hold, 11,801 repair, 329 antenna cells (run 031: 5,974 tree and 2,446 hold of 80,897; run 027: 1,754 hold) | 033 |
-| Die | fixed at the RTL freeze | 2,780 um square (7,728,400 um2), core 2,056.32 um, 63.9% utilization (sign-off's figure); placement density 0.48 | 033 |
-| Detailed route | no marker | 0 markers, no open or short; routing stage 30 min | 033 |
-| Antenna | no violation | pass | 033 |
-| DRC | no marker | 0 markers; Metal2 covers 36.25% of the die (run 030: 34.44% against the kit's 35%, fixed in the GDS stage's fill; run 027: 1,364 TopVia2 markers, fixed in the grid) | 033 |
-| LVS | clean | clean | 033 |
-| Power, IR | figure only; 1.6% at the power-virus power | 81.6 mW in the workload window at the typical corner, 50.9 mW of it in the core (clock 26.5, sequential 16.9, SRAMs 4.3 mW) and 30.7 mW in the pads; static drop 2.69 mV (0.22%) on VDD, 2.95 mV (0.25%) on VSS, maps `doc/images/ir_VDD_run033.png`, `ir_VSS_run033.png` (run 031: 80.1 mW, 0.24% on each rail) | 033 |
-| Testbench | every run passes | 12 of 12, the workload run with all CAN channels started together | 033 |
-| Coverage | 90% lines and branches | 98.5% lines, 97.9% branches | 033 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 15 of 20 (75%); every survivor argued in the specification, Verification | 033 |
+| Func setup, slow corner | no negative slack | +0.067 ns, on the stamp filter's clear broadcast (run 033: +0.056 ns; run 031: +0.106 ns; run 027: -2.89 ns) | 035 |
+| Func setup, typical and fast | no negative slack | +2.90 ns and +3.31 ns | 035 |
+| Hold, both modes, every corner | no negative slack | worst +0.046 ns (shift, fast); func +0.049 ns at fast, +0.073 ns at slow | 035 |
+| Scan shift | 40 ns | setup +7.39 ns at slow | 035 |
+| Clocks | clock pin slew 150 ps at typical; port registers near their mean arrival | pass, 16 of 16 items (run 033: `lockup_latch_2/GATE_N` 180.7 ps at typical) | 035 |
+| Clock tree targets | clk skew 0.8 ns (func), 1.0 ns (shift) at slow; SRAM clock pins 0.6 ns ahead; 0.6 ns clock-path transition | func skew 0.517 ns at slow over 9,257 registers (2.870 to 3.387 ns), shift 0.581 ns over 9,725 (2.806 to 3.387 ns), both met (run 033: 0.657 and 1.083 ns; run 031: 1.09 and 1.47 ns); SRAM clock pins 0.60 ns ahead of the registers' mean; clock-path slew worst 0.508 ns at slow, none over 0.6 ns (run 033: 5 pins at up to 0.762 ns) (own checks layout-figures and clock-slew) | 035 |
+| Electrical | Liberty's and the SDC's limits | pass, no pin over | 035 |
+| Parasitics | every loaded net extracted | pass | 035 |
+| Cells | about 31,000 placed (the plan's estimate) | 58,093 synthesized and 81,415 placed (sign-off's counts); by the project's classes (scripts/cell_classes.tcl): 53,739 logic, 6,819 tie, 6,551 tree, 2,324 hold, 11,829 repair, 338 antenna cells (run 033: 6,530 tree, 2,454 hold of 81,487; run 027: 1,754 hold) | 035 |
+| Die | fixed at the RTL freeze | 2,780 um square (7,728,400 um2), core 2,056.32 um, 63.9% utilization (sign-off's figure); placement density 0.48 | 035 |
+| Detailed route | no marker | 0 markers, no open or short; routing stage 33 min | 035 |
+| Antenna | no violation | pass; a probe with the kit's antenna deck made stricter (no diode credit, as 'signoff help closing' gives it) found 0 violations in the final GDS | 035 |
+| DRC | no marker | 0 markers; Metal2 covers 36.25% of the die (run 030: 34.44% against the kit's 35%, fixed in the GDS stage's fill; run 027: 1,364 TopVia2 markers, fixed in the grid); DRC took 68 minutes of the sign-off run | 035 |
+| LVS | clean | clean | 035 |
+| Power, IR | figure only; 1.6% at the power-virus power | 81.6 mW in the workload window at the typical corner, 50.9 mW of it in the core (clock 26.4, sequential 16.9, SRAMs 4.3 mW) and 30.7 mW in the pads; static drop 2.82 mV (0.235%) on VDD, 2.98 mV (0.248%) on VSS, maps `doc/images/ir_VDD_run035.png`, `ir_VSS_run035.png` (run 033: 81.6 mW, 0.22% and 0.25%) | 035 |
+| Testbench | every run passes | 12 of 12, the workload run with all CAN channels started together | 035 |
+| Coverage | 90% lines and branches | 98.5% lines, 97.9% branches | 035 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 15 of 20 (75%); every survivor argued in the specification, Verification | 035 |
 | Workload window | the power-virus case | every channel at 99.9% (CAN) or 100% of its bus maximum, 364 of 364 filter hits, 0 idle port cycles | bench `workload` |
-| Equivalence, structure, crossings, gate-level runs | equal; safe by structure; every run passes | pass; gatesim 24 of 24; planted faults 4 of 4 | 033 |
-| Own checks | each passes | on run 033: scan-shift (9,716 flops in 8 chains), four-state (RTL and netlist), tm2-spacing, capture-phase, IR maps, signal-layers and BIST on the final netlist (9 of 9 macros) pass; layout-figures fails on the shift skew target and clock-slew on five tree pins (above) | 033 |
-| Timing correlation | the flow's extraction within a few percent of sign-off's | the flow's final figures against sign-off's: func setup +0.06 ns at slow against +0.056 ns, hold +0.04 ns at fast in shift against +0.043 ns; clock arrivals read about 0.07 ns earlier in the flow's extraction at slow (run 031) | 033, 031 |
-| Hand-off views | built from the final database | twelve views of run 033 in `build/views/` of its clone, read back in OpenSTA: func setup +0.055 ns at slow, hold +0.050 ns (func) and +0.043 ns (shift) at fast | 033 |
+| Equivalence, structure, crossings, gate-level runs | equal; safe by structure; every run passes | pass; gatesim 24 of 24; planted faults 4 of 4 | 035 |
+| Own checks | each passes | on run 035 every own check passes: scan-shift (9,716 flops in 8 chains), four-state (RTL and netlist), clock-slew, tm2-spacing, capture-phase (hold at the pins 3.70 ns at slow beyond the 2 ns needed), layout-figures, IR maps, signal-layers and BIST on the final netlist (9 of 9 macros) | 035 |
+| Timing correlation | the flow's extraction within a few percent of sign-off's | the flow's final figures against sign-off's: func setup +0.07 ns at slow against +0.067 ns, hold +0.05 ns at fast in shift against +0.046 ns; clock arrivals read about 0.07 ns earlier in the flow's extraction at slow (run 031) | 035, 031 |
+| Hand-off views | built from the final database | twelve views of run 035 in `build/views/` of its clone, read back in OpenSTA: func setup +0.067 ns at slow, hold +0.049 ns (func) and +0.046 ns (shift) at fast | 035 |
 
 The cell count is about twice the plan's estimate (see the specification, Units).
 
@@ -131,32 +128,18 @@ Murphi; the RTL, frozen, with one change since the freeze (the filter engine's s
 for the failing workload case of all CAN channels started together; the testbench with its
 twelve runs, coverage and mutants, every survivor argued; the constraints of both modes with
 per-port board loads and a clock-path transition limit; setup and hold in both modes at every
-corner (runs 031 and 033); the electrical limits; a placement density that leaves the ECO room
-(0.48); the ECO's timing equal to sign-off's; routing without marker or short; DRC, with the
-grid's TopVia2 arrays and the Metal2 density fixed; LVS; power and static IR; the BIST run on
-the final netlist; the hand-off views of run 033; the integration notes.
+corner; the clocks check; the clock tree targets of both modes and the clock-path transition
+limit (run 035); the electrical limits; a placement density that leaves the ECO room (0.48);
+the ECO's timing equal to sign-off's; routing without marker or short; DRC, with the grid's
+TopVia2 arrays and the Metal2 density fixed; LVS; power and static IR; the BIST run on the final
+netlist; the hand-off views and the integration notes of release 1.0.
 
 Open:
 
 - the routing check's `top_layer` item counts the 50 bond pads of the pad ring, the ports of
   this wire-bonded chip on TopMetal2, as nets above Metal5; it stands under a `tool:` row in
   `signoff/pending`, and the own check `signal-layers` takes its place for the wiring (every
-  signal and clock wire on Metal1 to Metal5). signoff 1.6d still counts them (run 033). It
-  keeps the best verdict at SIGNOFF OPEN, so `signoff run --release` was not run;
-- sign-off's clocks check in run 033: `lockup_latch_2/GATE_N` has a 180.7 ps edge at the
-  typical corner against 150 ps. The final ECO's clock stage hung it straight on a tree net
-  about 400 um away to take its falling edge earlier, and the hold stage strengthens clock
-  drivers only by the slow corner's 0.55 ns bound. A buffer of its own at the tap, as far taps
-  already get, or a typical-corner bound in the hold stage, would mend it; neither has run yet.
-  Run 031 passed this check;
-- the project's own clk skew target in shift (specification, Clocks, Clock tree targets):
-  1.083 ns at slow in run 033 against 1.0 ns (func 0.657 ns against 0.8 ns is met). The latest
-  are the lockup latches of the RMII and SPI chains (3.65 ns from their falling edge), which in
-  func hang on those pads' trees where the final ECO's taps of clk do not reach; the earliest
-  are RMII receiver 1's plain registers (2.56 ns), since the RMII branch spreads 1.1 ns on its
-  own (its FIFO entry gates against its plain registers). `layout-figures` fails on it;
-- the own check `clock-slew` in run 033: five clock-tree pins over the 0.6 ns clock-path limit
-  at slow (0.754 to 0.762 ns), the inputs of five split buffers of ring controller 4 on one net
-  that a padding buffer of the first ECO round drives from 400 um away; the final ECO
-  strengthens only drivers smaller than `sg13g2_buf_16`, which this one already is. Sign-off's
-  electrical check passes these pins.
+  signal and clock wire on Metal1 to Metal5). signoff 1.6d still counts them (run 035). The
+  locked limit states a routing rule for a block, where this chip's ports must lie on its top
+  metal. It keeps the verdict at SIGNOFF OPEN, so the design is not signed off and
+  `signoff run --release` was not run.
