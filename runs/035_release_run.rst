@@ -30,8 +30,9 @@ What ran at which commit
    (2 min); make ended at 20:42 without an error.
 
 Commits 6d6144b, 2fa02c0 and 2d1f925 change only ``eco_final.tcl``, which only the two final
-ECO stages read, and documents. Every stage before the final ECO is that of commit 1837a55,
-and is the same as that of 2d1f925.
+ECO stages read, and documents (record 034 among them). Every stage before the final ECO is
+that of commit 1837a55, whose inputs a clean checkout of 2d1f925 holds unchanged; no clean
+checkout of 2d1f925 itself was run.
 
 ECO rounds
 ----------
