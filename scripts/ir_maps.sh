@@ -13,4 +13,4 @@ if [ ! -d "$signoff_out/ir" ]; then
   exit 1
 fi
 echo "ir_maps: $signoff_out/ir"
-timeout 600 python3 scripts/ir_maps.py "$signoff_out/ir" --images "$images" ${label:+--label "$label"}
+timeout 600 "${IR_MAPS_PYTHON:-python3}" scripts/ir_maps.py "$signoff_out/ir" --images "$images" ${label:+--label "$label"}

@@ -59,11 +59,18 @@ layout-figures:
 	set -o pipefail; CLK_SKEW_TARGET_FUNC_NS=$(CLK_SKEW_TARGET_FUNC_NS) CLK_SKEW_TARGET_SHIFT_NS=$(CLK_SKEW_TARGET_SHIFT_NS) \
 	  bash scripts/layout_figures.sh $(OWN_SIGNOFF_OUT)/layout/final.odb $(OWN_SIGNOFF_OUT)/parasitics $(OWN_DIR)/layout_figures 2>&1 | tee $(OWN_DIR)/layout_figures.log
 
-# IR drop maps into doc/images
+# IR drop maps into doc/images, drawn by matplotlib in a virtual environment of the build folder
+# (the system's Python is externally managed, and a clean machine has no matplotlib), at the
+# versions that drew the committed maps
+IR_MAPS_VENV = build/python
+IR_MAPS_PACKAGES = matplotlib==3.11.2 numpy==2.4.6
+
 ir-maps:
 	@mkdir -p $(OWN_DIR)
-	python3 -c "import matplotlib" 2>/dev/null || python3 -m pip install -q matplotlib
-	set -o pipefail; bash scripts/ir_maps.sh $(OWN_SIGNOFF_OUT) $(OWN_IR_LABEL) 2>&1 | tee $(OWN_DIR)/ir_maps.log
+	$(IR_MAPS_VENV)/bin/python -c "import matplotlib, numpy" 2>/dev/null || \
+	  { rm -rf $(IR_MAPS_VENV) && python3 -m venv $(IR_MAPS_VENV) && \
+	    $(IR_MAPS_VENV)/bin/pip install -q --disable-pip-version-check $(IR_MAPS_PACKAGES); }
+	set -o pipefail; IR_MAPS_PYTHON=$(IR_MAPS_VENV)/bin/python bash scripts/ir_maps.sh $(OWN_SIGNOFF_OUT) $(OWN_IR_LABEL) 2>&1 | tee $(OWN_DIR)/ir_maps.log
 
 # signal and clock wiring on Metal1 to Metal5; ports above it only on bond pads
 signal-layers:

@@ -84,7 +84,10 @@ The cell count is about twice the plan's estimate (see the specification, Units)
 The project needs the `signoff` command, which is the project's sign-off: only its verdict
 SIGNOFF PASS signs the design off. It also uses OpenROAD, OpenROAD-flow-scripts, Yosys with
 read_slang, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit as installed on the
-build machine, and Debian's `rumur` for the protocol models.
+build machine, and Debian's `rumur` for the protocol models. The own check `ir-maps` draws its
+maps with matplotlib 3.11.2 and numpy 2.4.6, which it installs from PyPI into a virtual
+environment in `build/python` (Debian's `python3-venv`), since the system's Python is externally
+managed.
 
 ## Commands
 
