@@ -74,7 +74,8 @@ Checks
        the worst drop against 1.6% of 1.2 V (2% at 1.25 times the power), and names the
        five worst instances and the three worst 100 um regions. Only instances inside the
        core rows count. ``OWN_IR_LABEL`` adds a label to the image names, for maps before
-       and after a fix.
+       and after a fix. It draws with matplotlib 3.11.2 and numpy 2.4.6 in a virtual
+       environment in ``build/python``, installed from PyPI when missing.
      - ``ir/`` of a whole sign-off run
    * - ``signal-layers``, ``signal_layers.py``
      - Every wire and via of every signal and clock net lies on Metal1 to Metal5 (statement
@@ -193,9 +194,12 @@ Each check was run once on a damaged copy, and failed.
 Latest results
 --------------
 
-The checks ran at the end of ``make signoff`` on run 035, the release run (run record "Release
-run"), on its final netlist, database with the sign-off run's extracted parasitics, GDS and
-DEF. Every check passes.
+The checks ran at the end of ``make signoff`` on run 036, the release run (run record "Release
+run from a clean checkout"), on its final netlist, database with the sign-off run's extracted
+parasitics, GDS and DEF. There ``ir-maps`` failed, since the clean environment's Python had
+no matplotlib and refused to install it; with the check's own Python environment (commit
+898fb08) every check was run again on the same results, and every check passes. The figures
+equal those of run 035 (run record "Release run"), whose database run 036 repeats.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +243,7 @@ DEF. Every check passes.
      - ``ir/`` of the sign-off run
      - PASS: VDD 2.82 mV (0.235%), VSS 2.98 mV (0.248%); hottest VDD instances west at
        (692, 1,614) um, hottest VSS north-west at (715 to 727, 1,837) um, beside ring RAM 4;
-       maps ``doc/images/ir_VDD_run035.png``, ``ir_VSS_run035.png``
+       maps ``doc/images/ir_VDD_run036.png``, ``ir_VSS_run036.png``
    * - ``signal-layers``
      - final DEF
      - PASS: 80,862 routed signal and clock nets on Metal1 to Metal5, 50 ports on bond pads
@@ -247,7 +251,7 @@ DEF. Every check passes.
      - final netlist
      - PASS: 9 of 9 macros written and read back by the BIST, 0 bench errors
 
-The ``clk`` latency of run 035 at the slow corner is given by branch below, in ns. The
+The ``clk`` latency of run 036 at the slow corner is given by branch below, in ns. The
 plain, gated and SRAM branches are the same in both modes, and the test clock mux branches
 carry ``clk`` in ``shift`` only. The SRAM row counts the 11 functional and 11 BIST clock
 pins, which are not in the skew. Run 031 had 1.091 ns of skew in ``func`` and 1.468 ns in
