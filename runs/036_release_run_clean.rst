@@ -149,6 +149,10 @@ unit-tests`` ran again on this run's results, in the same clean environment, fro
    * - unit tests (datapath, two-part SPI)
      - PASS at both commits
 
+In its own environment at 898fb08, ``ir-maps`` fails on the planted fault
+``tests/faults/ir_hot_instance.sh`` applied to this run's ``ir/`` (one core instance 30 mV
+lower): VDD 31.05 mV (2.588%), FAIL, exit 2.
+
 ``make views`` built the twelve hand-off views from this run's final database and read them
 back in OpenSTA: func setup +0.067 ns at slow, +2.898 ns at typical, +3.306 ns at fast; hold
 +0.049 ns (func) and +0.046 ns (shift) at fast; shift setup +7.386 ns at slow. As before, the
