@@ -8,10 +8,10 @@ from the 16-bit capture port. Larger loggers fit several parts. These notes are 
 engineers who bond it, lay out its board or join several parts in one logger. What is seen
 at the pins and in the registers is specified in the Gomti-TCU interface document.
 
-The figures below come from run 036, the release run of release 1.0 (run record "Release
-run from a clean checkout"), where it is named, and otherwise from run 017, the first whole
-sign-off of the frozen RTL, whose pad ring and floorplan run 036 keeps. Run 036 gave the same
-database and sign-off figures as run 035 (run record "Release run"). Its sign-off verdict is
+The figures below come from run 037, the release run of release 1.0 (run record "Release
+run at the release commit"), where it is named, and otherwise from run 017, the first whole
+sign-off of the frozen RTL, whose pad ring and floorplan run 037 keeps. Run 037 gave the same
+database and sign-off figures as runs 036 and 035. Its sign-off verdict is
 SIGNOFF OPEN, with one item under a 'tool:' row, so it is not signed off (README, Status).
 
 Supplies
@@ -155,7 +155,7 @@ The host samples ``cap_data``, ``cap_valid`` and ``cap_last`` at each rising edg
 that raises ``cap_clk``, and needs 7 ns of setup and 2 ns of hold at its pins from the host
 and the board together. Every pin of the port, ``cap_clk`` included, is timed into 10 pF of
 board load. The own check ``capture-phase`` measured these figures at the pins on the
-extracted layout of run 036, with 5% derates (Gomti-TCU own sign-off checks, Latest
+extracted layout of run 037, with 5% derates (Gomti-TCU own sign-off checks, Latest
 results).
 
 .. list-table::
@@ -343,7 +343,7 @@ after a rising edge of ``clk`` at the pin, and strobes the outputs up to 15 ns b
 next one (Gomti-TCU specification, Test). A pulse with ``scan_en`` low captures the
 functional state at the same clock.
 
-The own check ``scan-shift`` traced the chains in the final netlist of run 036, with all
+The own check ``scan-shift`` traced the chains in the final netlist of run 037, with all
 9,716 scan flops on them, and shifted a 300-bit pattern through each intact (Gomti-TCU own
 sign-off checks, Latest results). No chain inverts its data. Lockup latches join the
 falling-edge capture registers to the rising-edge chains and add no clock. Chain 0 holds
@@ -415,14 +415,14 @@ Power and static drop
 
 Sign-off measured power at the typical corner in a window of about 212 us of the sustained
 workload run, inside the drain of the rings after a trigger, with every bus at full load
-(README, Targets and results). Run 036's workload run starts all CAN channels together; run
+(README, Targets and results). Run 037's workload run starts all CAN channels together; run
 017's started them staggered.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run 036
+     - Run 037
      - Run 017
    * - Total power at the workload window, typical corner
      - 81.6 mW
@@ -441,7 +441,7 @@ workload run, inside the drain of the rings after a trigger, with every bus at f
      - 1.74 mV (0.15%)
 
 Run 028, on the present grid with the earlier placement, measured 46.3 mW of core power and
-a static drop of 0.19% on VDD and 0.20% on VSS. Run 036's clock power is 5.2 mW higher than
+a static drop of 0.19% on VDD and 0.20% on VSS. Run 037's clock power is 5.2 mW higher than
 run 017's: its tree is deeper (the cells are spread wider, at a placement density of 0.48),
 and balanced with padding buffers (specification, Clocks, Clock tree targets).
 
@@ -464,7 +464,7 @@ These figures rest on typical-only or abstract models, and are estimates:
   inner supply grids are not modelled.
 - The SRAM paths are timed on the kit's Liberty models of the macros. Their fast view is
   characterised at -55 C, the nearest to the fast corner's -40 C. The worst setup path of
-  run 017 ended at an SRAM data pin; run 036's lies inside the stamp filter.
+  run 017 ended at an SRAM data pin; run 037's lies inside the stamp filter.
 - The kit's extraction rules are nominal. The slow and fast corners scale the extracted
   capacitance by 1.12 and 0.88.
 - The BIST run on the final netlist uses the kit's behavioural models of the SRAMs.
@@ -511,5 +511,5 @@ and lists every view with its size and time in ``views.txt``.
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The target
 then reads the netlist, parasitics and constraints back in OpenSTA alone at every corner in
-both modes. On the views of run 036 that read-back gave func setup +0.067 ns at slow and
+both modes. On the views of run 037 that read-back gave func setup +0.067 ns at slow and
 hold +0.046 ns (shift) and +0.049 ns (func) at fast.

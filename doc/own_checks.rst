@@ -194,12 +194,10 @@ Each check was run once on a damaged copy, and failed.
 Latest results
 --------------
 
-The checks ran at the end of ``make signoff`` on run 036, the release run (run record "Release
-run from a clean checkout"), on its final netlist, database with the sign-off run's extracted
-parasitics, GDS and DEF. There ``ir-maps`` failed, since the clean environment's Python had
-no matplotlib and refused to install it; with the check's own Python environment (commit
-898fb08) every check was run again on the same results, and every check passes. The figures
-equal those of run 035 (run record "Release run"), whose database run 036 repeats.
+The checks ran at the end of ``make signoff`` on run 037, the release run (run record "Release
+run at the release commit"), on its final netlist, database with the sign-off run's extracted
+parasitics, GDS and DEF, and every check passes. The figures equal those of run 036 (run
+record "Release run from a clean checkout"), whose database run 037 repeats.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +241,7 @@ equal those of run 035 (run record "Release run"), whose database run 036 repeat
      - ``ir/`` of the sign-off run
      - PASS: VDD 2.82 mV (0.235%), VSS 2.98 mV (0.248%); hottest VDD instances west at
        (692, 1,614) um, hottest VSS north-west at (715 to 727, 1,837) um, beside ring RAM 4;
-       maps ``doc/images/ir_VDD_run036.png``, ``ir_VSS_run036.png``
+       maps ``doc/images/ir_VDD_run037.png``, ``ir_VSS_run037.png``
    * - ``signal-layers``
      - final DEF
      - PASS: 80,862 routed signal and clock nets on Metal1 to Metal5, 50 ports on bond pads
@@ -251,7 +249,7 @@ equal those of run 035 (run record "Release run"), whose database run 036 repeat
      - final netlist
      - PASS: 9 of 9 macros written and read back by the BIST, 0 bench errors
 
-The ``clk`` latency of run 036 at the slow corner is given by branch below, in ns. The
+The ``clk`` latency of run 037 at the slow corner is given by branch below, in ns. The
 plain, gated and SRAM branches are the same in both modes, and the test clock mux branches
 carry ``clk`` in ``shift`` only. The SRAM row counts the 11 functional and 11 BIST clock
 pins, which are not in the skew. Run 031 had 1.091 ns of skew in ``func`` and 1.468 ns in

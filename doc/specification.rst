@@ -508,13 +508,12 @@ the outline as it is. The frozen RTL is now that of commit aaab9db.
 Release 1.0
 ~~~~~~~~~~~
 
-Release 1.0 is commit 898fb08, the frozen RTL of commit aaab9db with the flow of commit
-2d1f925, and its layout is that of run 036 (run record "Release run from a clean checkout"),
-one ``make signoff`` from a clean checkout of commit 2a8a771, which differs from 898fb08 only
-in the own check ``ir-maps``'s Python environment and the README. Its sign-off verdict is
-SIGNOFF OPEN: every check passes but the routing check's ``top_layer`` item, which counts the
-bond pads' ports on TopMetal2 and stands under a 'tool:' row. Release 1.0 is therefore not
-signed off. Every own check passes on its database, ``ir-maps`` once rerun at 898fb08.
+Release 1.0 is commit a4c7be8, the frozen RTL of commit aaab9db with the flow of commit
+2d1f925, and its layout is that of run 037 (run record "Release run at the release commit"),
+one ``make signoff`` from a clean checkout of that commit. Its sign-off verdict is SIGNOFF
+OPEN: every check passes but the routing check's ``top_layer`` item, which counts the bond
+pads' ports on TopMetal2 and stands under a 'tool:' row. Release 1.0 is therefore not signed
+off. Every own check passes on its database in the same run.
 
 Power grid
 ----------

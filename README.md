@@ -7,24 +7,23 @@ after a trigger streams them to a host, oldest first, over a 16-bit source-synch
 capture port at 57.5 MHz. The host configures it over SPI. The core runs at 115 MHz in a
 68-pad ring with nine SRAM macros.
 
-<img src="doc/images/gomti_tcu_layout_run036.png" alt="Final layout of run 036" width="400">
+<img src="doc/images/gomti_tcu_layout_run037.png" alt="Final layout of run 037" width="400">
 
-Final layout of run 036, the release run of release 1.0.
+Final layout of run 037, the release run of release 1.0.
 
-**Release 1.0, not signed off.** Release 1.0 is commit 898fb08 with the layout of run 036.
-Run 036 ran `make signoff` once from a clean checkout of commit 2a8a771 (the frozen RTL of
+**Release 1.0, not signed off.** Release 1.0 is commit a4c7be8 with the layout of run 037.
+Run 037 ran `make signoff` once from a clean checkout of that commit (the frozen RTL of
 commit aaab9db, with the flow of commit 2d1f925), with an empty HOME, and every stage,
-sign-off and the unit tests ran at that commit. Its verdict is SIGNOFF OPEN, with 29 checks
-passing: every check passes but the routing check's `top_layer` item, which stays under its
-`tool:` row in `signoff/pending` (it counts the bond pads' ports on TopMetal2 as wires above
-Metal5). Only SIGNOFF PASS signs a design off, so release 1.0 is not signed off, and
-`signoff run --release` was not run. Of the own checks, `ir-maps` failed at 2a8a771, since the
-clean environment's Python had no matplotlib; commit 898fb08 gives that check its own Python
-environment and changes nothing else but this README, and at 898fb08 every own check passes
-on run 036's results (Gomti-TCU own sign-off checks, Latest results). Run 036's database
-equals that of run 035, whose checkout was moved forward for its final ECO stages, and so do
-its sign-off figures (runs/ has the record of both, with the time each stage took). The
-figures below come from run 036 unless another run is named.
+sign-off, the own checks and the unit tests ran at that commit. Its verdict is SIGNOFF OPEN,
+with 29 checks passing: every check passes but the routing check's `top_layer` item, which
+stays under its `tool:` row in `signoff/pending` (it counts the bond pads' ports on TopMetal2
+as wires above Metal5). Only SIGNOFF PASS signs a design off, so release 1.0 is not signed
+off, and `signoff run --release` was not run. Every own check passes (Gomti-TCU own sign-off
+checks, Latest results). Run 037's database, stage logs and sign-off figures equal those of
+run 036, the run before it, whose `ir-maps` check had failed in the clean environment for
+want of matplotlib (runs/ has the record of both, with the time each stage took). The figures
+below come from run 037 unless another run is named. Later commits add only the records of
+run 037.
 
 **RTL freeze.** The RTL is frozen from the commit that declares it here and in the
 specification (Floorplan, RTL freeze); its RTL was that of commit 02f39e6, and is now that
@@ -36,36 +35,36 @@ square. A later RTL change needs a reason from a report, a review finding or a f
 
 Figures at the slow corner include 5% derates early and late, 250 ps of setup uncertainty,
 scan flops and clock gates. Sign-off's figures are on extracted wires, one corner a session.
-Run 036 is the release run (a clean checkout of commit 2a8a771); run 035 had the same inputs
-and gave the same database and figures, with its checkout moved forward for the final ECO
-stages; run 033 is the whole run before those (SIGNOFF FAIL on one register clock pin),
-run 031 the one before that (SIGNOFF OPEN), and run 027 the last whole run before the placement density change.
+Run 037 is the release run (a clean checkout of commit a4c7be8). Runs 036 and 035 had the
+same flow and RTL and gave the same database and figures. Run 033 is the whole run before
+those (SIGNOFF FAIL on one register clock pin), run 031 the one before that (SIGNOFF OPEN),
+and run 027 the last whole run before the placement density change.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Func setup, slow corner | no negative slack | +0.067 ns, on the stamp filter's clear broadcast (run 033: +0.056 ns; run 031: +0.106 ns; run 027: -2.89 ns) | 036 |
-| Func setup, typical and fast | no negative slack | +2.90 ns and +3.31 ns | 036 |
-| Hold, both modes, every corner | no negative slack | worst +0.046 ns (shift, fast); func +0.049 ns at fast, +0.073 ns at slow | 036 |
-| Scan shift | 40 ns | setup +7.39 ns at slow | 036 |
-| Clocks | clock pin slew 150 ps at typical; port registers near their mean arrival | pass, 16 of 16 items (run 033: `lockup_latch_2/GATE_N` 180.7 ps at typical) | 036 |
-| Clock tree targets | clk skew 0.8 ns (func), 1.0 ns (shift) at slow; SRAM clock pins 0.6 ns ahead; 0.6 ns clock-path transition | func skew 0.517 ns at slow over 9,257 registers (2.870 to 3.387 ns), shift 0.581 ns over 9,725 (2.806 to 3.387 ns), both met (run 033: 0.657 and 1.083 ns; run 031: 1.09 and 1.47 ns); SRAM clock pins 0.60 ns ahead of the registers' mean; clock-path slew worst 0.508 ns at slow, none over 0.6 ns (run 033: 5 pins at up to 0.762 ns) (own checks layout-figures and clock-slew) | 036 |
-| Electrical | Liberty's and the SDC's limits | pass, no pin over | 036 |
-| Parasitics | every loaded net extracted | pass | 036 |
-| Cells | about 31,000 placed (the plan's estimate) | 58,093 synthesized and 81,415 placed (sign-off's counts); by the project's classes (scripts/cell_classes.tcl): 53,739 logic, 6,819 tie, 6,551 tree, 2,324 hold, 11,829 repair, 338 antenna cells (run 033: 6,530 tree, 2,454 hold of 81,487; run 027: 1,754 hold) | 036 |
-| Die | fixed at the RTL freeze | 2,780 um square (7,728,400 um2), core 2,056.32 um, 63.9% utilization (sign-off's figure); placement density 0.48 | 036 |
-| Detailed route | no marker | 0 markers, no open or short; routing stage 30 min | 036 |
-| Antenna | no violation | pass; a probe with the kit's antenna deck made stricter (no diode credit, as 'signoff help closing' gives it) found 0 violations in the final GDS of run 035, whose database run 036 equals; not run again on run 036 | 036, 035 |
-| DRC | no marker | 0 markers; Metal2 covers 36.25% of the die (run 030: 34.44% against the kit's 35%, fixed in the GDS stage's fill; run 027: 1,364 TopVia2 markers, fixed in the grid); DRC took 81.5 minutes of the sign-off run | 036 |
-| LVS | clean | clean | 036 |
-| Power, IR | figure only; 1.6% at the power-virus power | 81.6 mW in the workload window at the typical corner, 50.9 mW of it in the core (clock 26.4, sequential 16.9, SRAMs 4.3 mW) and 30.7 mW in the pads; static drop 2.82 mV (0.235%) on VDD, 2.98 mV (0.248%) on VSS, maps `doc/images/ir_VDD_run036.png`, `ir_VSS_run036.png` (run 033: 81.6 mW, 0.22% and 0.25%) | 036 |
-| Testbench | every run passes | 12 of 12, the workload run with all CAN channels started together | 036 |
-| Coverage | 90% lines and branches | 98.5% lines, 97.9% branches | 036 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 15 of 20 (75%); every survivor argued in the specification, Verification | 036 |
+| Func setup, slow corner | no negative slack | +0.067 ns, on the stamp filter's clear broadcast (run 033: +0.056 ns; run 031: +0.106 ns; run 027: -2.89 ns) | 037 |
+| Func setup, typical and fast | no negative slack | +2.90 ns and +3.31 ns | 037 |
+| Hold, both modes, every corner | no negative slack | worst +0.046 ns (shift, fast); func +0.049 ns at fast, +0.073 ns at slow | 037 |
+| Scan shift | 40 ns | setup +7.39 ns at slow | 037 |
+| Clocks | clock pin slew 150 ps at typical; port registers near their mean arrival | pass, 16 of 16 items (run 033: `lockup_latch_2/GATE_N` 180.7 ps at typical) | 037 |
+| Clock tree targets | clk skew 0.8 ns (func), 1.0 ns (shift) at slow; SRAM clock pins 0.6 ns ahead; 0.6 ns clock-path transition | func skew 0.517 ns at slow over 9,257 registers (2.870 to 3.387 ns), shift 0.581 ns over 9,725 (2.806 to 3.387 ns), both met (run 033: 0.657 and 1.083 ns; run 031: 1.09 and 1.47 ns); SRAM clock pins 0.60 ns ahead of the registers' mean; clock-path slew worst 0.508 ns at slow, none over 0.6 ns (run 033: 5 pins at up to 0.762 ns) (own checks layout-figures and clock-slew) | 037 |
+| Electrical | Liberty's and the SDC's limits | pass, no pin over | 037 |
+| Parasitics | every loaded net extracted | pass | 037 |
+| Cells | about 31,000 placed (the plan's estimate) | 58,093 synthesized and 81,415 placed (sign-off's counts); by the project's classes (scripts/cell_classes.tcl): 53,739 logic, 6,819 tie, 6,551 tree, 2,324 hold, 11,829 repair, 338 antenna cells (run 033: 6,530 tree, 2,454 hold of 81,487; run 027: 1,754 hold) | 037 |
+| Die | fixed at the RTL freeze | 2,780 um square (7,728,400 um2), core 2,056.32 um, 63.9% utilization (sign-off's figure); placement density 0.48 | 037 |
+| Detailed route | no marker | 0 markers, no open or short; routing stage 34 min | 037 |
+| Antenna | no violation | pass; a probe with the kit's antenna deck made stricter (no diode credit, as 'signoff help closing' gives it) found 0 violations in the final GDS of run 037 (and of run 035) | 037 |
+| DRC | no marker | 0 markers; Metal2 covers 36.25% of the die (run 030: 34.44% against the kit's 35%, fixed in the GDS stage's fill; run 027: 1,364 TopVia2 markers, fixed in the grid); DRC took 93.5 minutes of the sign-off run | 037 |
+| LVS | clean | clean | 037 |
+| Power, IR | figure only; 1.6% at the power-virus power | 81.6 mW in the workload window at the typical corner, 50.9 mW of it in the core (clock 26.4, sequential 16.9, SRAMs 4.3 mW) and 30.7 mW in the pads; static drop 2.82 mV (0.235%) on VDD, 2.98 mV (0.248%) on VSS, maps `doc/images/ir_VDD_run037.png`, `ir_VSS_run037.png` (run 033: 81.6 mW, 0.22% and 0.25%) | 037 |
+| Testbench | every run passes | 12 of 12, the workload run with all CAN channels started together | 037 |
+| Coverage | 90% lines and branches | 98.5% lines, 97.9% branches | 037 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 15 of 20 (75%); every survivor argued in the specification, Verification | 037 |
 | Workload window | the power-virus case | every channel at 99.9% (CAN) or 100% of its bus maximum, 364 of 364 filter hits, 0 idle port cycles | bench `workload` |
-| Equivalence, structure, crossings, gate-level runs | equal; safe by structure; every run passes | pass; gatesim 24 of 24; planted faults 4 of 4 | 036 |
-| Own checks | each passes | on run 036 every own check passes (ir-maps at commit 898fb08): scan-shift (9,716 flops in 8 chains), four-state (RTL and netlist), clock-slew, tm2-spacing, capture-phase (hold at the pins 3.70 ns at slow beyond the 2 ns needed), layout-figures, IR maps, signal-layers and BIST on the final netlist (9 of 9 macros) | 036 |
-| Timing correlation | the flow's extraction within a few percent of sign-off's | the flow's final figures against sign-off's: func setup +0.07 ns at slow against +0.067 ns, hold +0.05 ns at fast in shift against +0.046 ns; clock arrivals read about 0.07 ns earlier in the flow's extraction at slow (run 031) | 036, 031 |
-| Hand-off views | built from the final database | twelve views of run 036 in `build/views/` of its clone, read back in OpenSTA: func setup +0.067 ns at slow, hold +0.049 ns (func) and +0.046 ns (shift) at fast | 036 |
+| Equivalence, structure, crossings, gate-level runs | equal; safe by structure; every run passes | pass; gatesim 24 of 24; planted faults 4 of 4 | 037 |
+| Own checks | each passes | on run 037 every own check passes: scan-shift (9,716 flops in 8 chains), four-state (RTL and netlist), clock-slew, tm2-spacing, capture-phase (hold at the pins 3.70 ns at slow beyond the 2 ns needed), layout-figures, IR maps, signal-layers and BIST on the final netlist (9 of 9 macros) | 037 |
+| Timing correlation | the flow's extraction within a few percent of sign-off's | the flow's final figures against sign-off's: func setup +0.07 ns at slow against +0.067 ns, hold +0.05 ns at fast in shift against +0.046 ns; clock arrivals read about 0.07 ns earlier in the flow's extraction at slow (run 031) | 037, 031 |
+| Hand-off views | built from the final database | twelve views of run 037 in `build/views/` of its clone, read back in OpenSTA: func setup +0.067 ns at slow, hold +0.049 ns (func) and +0.046 ns (shift) at fast | 037 |
 
 The cell count is about twice the plan's estimate (see the specification, Units).
 
@@ -136,7 +135,7 @@ for the failing workload case of all CAN channels started together; the testbenc
 twelve runs, coverage and mutants, every survivor argued; the constraints of both modes with
 per-port board loads and a clock-path transition limit; setup and hold in both modes at every
 corner; the clocks check; the clock tree targets of both modes and the clock-path transition
-limit (run 036); the electrical limits; a placement density that leaves the ECO room (0.48);
+limit (run 037); the electrical limits; a placement density that leaves the ECO room (0.48);
 the ECO's timing equal to sign-off's; routing without marker or short; DRC, with the grid's
 TopVia2 arrays and the Metal2 density fixed; LVS; power and static IR; the BIST run on the final
 netlist; the hand-off views and the integration notes of release 1.0.
@@ -146,10 +145,7 @@ Open:
 - the routing check's `top_layer` item counts the 50 bond pads of the pad ring, the ports of
   this wire-bonded chip on TopMetal2, as nets above Metal5; it stands under a `tool:` row in
   `signoff/pending`, and the own check `signal-layers` takes its place for the wiring (every
-  signal and clock wire on Metal1 to Metal5). signoff 1.6d still counts them (tried again before run 036, and in run 036). The
-  locked limit states a routing rule for a block, where this chip's ports must lie on its top
-  metal. It keeps the verdict at SIGNOFF OPEN, so the design is not signed off and
-  `signoff run --release` was not run.
-- no whole `make signoff` was run at the release commit 898fb08 itself: run 036 ran at
-  2a8a771, and at 898fb08 only the own checks and the unit tests ran again, on run 036's
-  results. The two commits differ only in the `ir-maps` recipe and this README.
+  signal and clock wire on Metal1 to Metal5). signoff 1.6d still counts them (tried again in
+  runs 036 and 037). The locked limit states a routing rule for a block, where this chip's
+  ports must lie on its top metal. It keeps the verdict at SIGNOFF OPEN, so the design is not
+  signed off and `signoff run --release` was not run.
