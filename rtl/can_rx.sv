@@ -39,7 +39,8 @@ module can_rx (
     FIELD_CRC,
     FIELD_CRC_DELIMITER,
     FIELD_ACK_SLOT,
-    FIELD_ACK_DELIMITER
+    FIELD_ACK_DELIMITER,
+    FIELD_END_OF_FRAME
   } field_t;
 
   // CRC polynomials without the top term
@@ -47,8 +48,9 @@ module can_rx (
   localparam logic [16:0] CRC17_POLYNOMIAL = 17'h1685B;
   localparam logic [20:0] CRC21_POLYNOMIAL = 21'h102899;
 
-  // Accept a start of frame after ten recessive bits, because ISO 11898-1 lets a
-  // transmitter start in the third bit of intermission.
+  // Accept a start of frame after ten recessive bits (ACK delimiter, seven end-of-frame
+  // bits, two intermission bits), because ISO 11898-1 lets a transmitter start in the
+  // third bit of intermission.
   localparam logic [3:0] IDLE_BITS = 4'd10;
 
   // bus sampling
@@ -438,9 +440,20 @@ module can_rx (
         // FD receivers accept an acknowledgment two bits long.
         FIELD_ACK_DELIMITER: begin
           if (bus_level) begin
-            frame_good = 1'b1;
+            field_next = FIELD_END_OF_FRAME;
+            count_next = 5'd5;
           end else if (!format_fd || ack_extended) begin
             frame_error = 1'b1;
+          end
+        end
+
+        // A frame is valid for receivers with no error up to the last but one bit of end
+        // of frame. A dominant seventh bit, seen while idle, is an overload flag.
+        FIELD_END_OF_FRAME: begin
+          if (!bus_level) begin
+            frame_error = 1'b1;
+          end else if (field_count == 5'd0) begin
+            frame_good = 1'b1;
           end
         end
 
@@ -497,8 +510,8 @@ module can_rx (
       fixed_due <= fixed_next;
       data_phase <= data_phase ^ rate_switch;
 
-      // count recessive bits while idle
-      if (field != FIELD_IDLE || !bus_level) begin
+      // count recessive bits while idle and in end of frame
+      if ((field != FIELD_IDLE && field != FIELD_END_OF_FRAME) || !bus_level) begin
         idle_count <= {3'b000, bus_level};
       end else if (idle_count != IDLE_BITS) begin
         idle_count <= idle_count + 4'd1;
