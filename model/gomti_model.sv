@@ -663,10 +663,22 @@ package gomti_model;
       end
     endfunction
 
-    // Surviving records of one ring at the trigger. Claims follow the words written so
-    // far, so the largest claim of a frame that is rejected, discarded or still open is
-    // its whole record. The widest case includes every frame that may be recorded and
-    // may have committed, each with its largest claim.
+    // move the tail past the oldest records until those left hold at most
+    // RING_WORDS - LARGEST_RECORD words
+    function void evict_for_room(ref model_frame kept[$], ref int used, ref bit survives[int]);
+      while (used > RING_WORDS - LARGEST_RECORD && kept.size() > 0) begin
+        used -= kept[0].words();
+        survives.delete(kept[0].tag);
+        void'(kept.pop_front());
+      end
+    endfunction
+
+    // Surviving records of one ring at the trigger. Before the trigger the tail moves only
+    // after a commit, so a frame that is rejected, discarded or still open frees nothing.
+    // The tail moves of a commit end before the channel's next commit, and the trigger can
+    // cut those of the last one short. The widest case includes every frame that may be
+    // recorded and may have committed, and moves the tail after each commit. The narrowest
+    // includes the frames that must have committed, and moves it only before the next commit.
     function void ring_survivors(model_frame list[$], model_session session, bit widest,
                                  ref bit survives[int]);
       model_frame kept[$];
@@ -676,34 +688,23 @@ package gomti_model;
         model_frame frame = list[index];
         bit included = widest ? frame.recorded_may : frame.recorded_must;
         bit committed;
-        int claim;
-        if (!included) begin
-          continue;
-        end
         if (widest) begin
           committed = frame.accepted && frame.commit_lo <= session.trigger_hi;
-          if (frame.stamp_lo > session.trigger_hi) begin
-            continue;
-          end
         end else begin
           committed = frame.accepted && !frame.record_optional &&
                       frame.commit_hi <= session.trigger_lo;
-          if (!committed) begin
-            continue;
-          end
         end
-        claim = committed ? frame.words() : (widest ? frame.words() : 0);
-
-        // evict the oldest records for room
-        while (used + claim > RING_WORDS && kept.size() > 0) begin
-          used -= kept[0].words();
-          survives.delete(kept[0].tag);
-          void'(kept.pop_front());
+        if (!included || !committed) begin
+          continue;
         end
-        if (committed) begin
-          kept.push_back(frame);
-          used += frame.words();
-          survives[frame.tag] = 1'b1;
+        if (!widest) begin
+          evict_for_room(kept, used, survives);
+        end
+        kept.push_back(frame);
+        used += frame.words();
+        survives[frame.tag] = 1'b1;
+        if (widest) begin
+          evict_for_room(kept, used, survives);
         end
       end
     endfunction

@@ -257,9 +257,11 @@ module ring_controller
                               (assembly_full[ch] || (byte_count[ch][2:0] != 3'd0));
 
     // header reads: tail moves before the trigger, head loads after it
+    // The tail moves only after a commit, until a longest record fits again, so the open
+    // frame always writes into free words and a frame that leaves no record frees none.
     assign header_busy[ch] = ((stage1_kind == READ_HEAD || stage1_kind == READ_TAIL) && (stage1_upper == UPPER)) ||
                              ((stage2_kind == READ_HEAD || stage2_kind == READ_TAIL) && (stage2_upper == UPPER));
-    assign tail_request = !fifo_mode && (write_blocked || (finish_ready && header_end[8])) && !header_busy[ch];
+    assign tail_request = !fifo_mode && !room && !header_busy[ch];
     assign head_request = fifo_mode && (free_slots[ch] != 2'd0) && (head_load[ch] != commit[ch]) && !header_busy[ch];
     assign header_request[ch] = tail_request || head_request;
     assign ring_pending[ch] = (head_load[ch] != commit[ch]) || header_busy[ch];

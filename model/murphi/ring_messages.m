@@ -388,10 +388,11 @@ begin
     & s.ring[c].heads < 2 & s.ring[c].head_load < s.ring[c].commit;
 end;
 
+-- in overwrite mode the tail moves only while the committed records leave no room for a
+-- largest record, so an open frame writes into free words and frees none
 function may_request_tail(var s : state_t; c : channel_t) : boolean;
 begin
-  return !s.ring[c].fifo & s.ring[c].read = R_NONE
-    & buffered(s.ring[c]) > 0 & write_offset(s.ring[c]) >= RING;
+  return !s.ring[c].fifo & s.ring[c].read = R_NONE & !has_room(s.ring[c]);
 end;
 
 function may_commit(var s : state_t; c : channel_t) : boolean;

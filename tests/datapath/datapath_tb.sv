@@ -387,8 +387,8 @@ module datapath_tb #(
     end
   endtask
 
-  // first kept record of each channel after overwrite, with and without the last
-  // two payload words of discarded frames, whose writes can be cut short
+  // first kept record of each channel after overwrite, with the tail moves of the last
+  // commit cut short by the trigger or finished
 
   task automatic ring_bounds(logic [47:0] load_time);
     for (int c = 0; c < 12; c++) begin
@@ -396,22 +396,16 @@ module datapath_tb #(
         int tail_words = 0;
         int commit_words = 0;
         int first = 0;
-        int count = 0;
         for (int id = frame_base; id < frame_count; id++) begin
-          int payload_words;
-          int written;
-          int extent;
-          if (f_channel[id] != c) continue;
-          payload_words = (f_length[id] + 7) / 8;
-          written = (f_kept[id] || bound == 1) ? payload_words : (payload_words > 2 ? payload_words - 2 : 0);
-          extent = (written > 0 || f_kept[id]) ? commit_words + 2 + written : commit_words;
-          while (extent - tail_words > 256) begin
+          if (f_channel[id] != c || !f_kept[id]) continue;
+          while (bound == 0 && commit_words - tail_words > 256 - 18) begin
             tail_words += 2 + (f_length[chan_list[c][first]] + 7) / 8;
             first++;
           end
-          if (f_kept[id]) begin
-            count++;
-            commit_words += 2 + payload_words;
+          commit_words += 2 + (f_length[id] + 7) / 8;
+          while (bound == 1 && commit_words - tail_words > 256 - 18) begin
+            tail_words += 2 + (f_length[chan_list[c][first]] + 7) / 8;
+            first++;
           end
         end
         if (bound == 0) first_low[c] = first; else first_high[c] = first;
