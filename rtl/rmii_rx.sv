@@ -92,7 +92,7 @@ module rmii_rx (
   logic        abort_header;
   logic        abort;
   logic [10:0] event_payload;
-  logic [7:0]  byte_count;
+  logic [10:0] byte_count;
   logic [15:0] ether_type;
 
   // bring the software reset to the write side
@@ -248,7 +248,7 @@ module rmii_rx (
     if ((state == STATE_PREAMBLE) && pin_crs_dv && (pin_rxd == DIBIT_SFD)) begin
       write_enable = 1'b1;
     end
-    if (byte_done && (frame_length < STORED_BYTES)) begin
+    if (byte_done) begin
       write_enable = 1'b1;
       write_kind = KIND_BYTE;
     end
@@ -312,7 +312,7 @@ module rmii_rx (
   // The header entry of an open frame is lost with the FIFO, so a reset past byte 13
   // gives the header from the read side, then the end with the error flag. The hold lasts
   // two reference and two clk cycles at least, longer than these three cycles.
-  assign identifier_known = byte_count >= 8'd14;
+  assign identifier_known = byte_count >= HEADER_BYTES;
   assign abort_header = hold && frame_open && !event_gap && !header_sent && identifier_known;
   assign abort = hold && frame_open && !event_gap && !abort_header;
 
@@ -332,7 +332,7 @@ module rmii_rx (
       event_gap <= read_enable || abort_header || abort;
       rx_sof <= read_enable && (read_kind == KIND_SOF);
       rx_hdr <= (read_enable && (read_kind == KIND_HDR)) || abort_header;
-      rx_byte <= read_enable && (read_kind == KIND_BYTE);
+      rx_byte <= read_enable && (read_kind == KIND_BYTE) && (byte_count < STORED_BYTES);
       rx_eof <= (read_enable && (read_kind == KIND_EOF)) || abort;
       rx_err <= (read_enable && (read_kind == KIND_EOF) && read_payload[0]) || abort;
       rx_cut <= read_enable && (read_kind == KIND_EOF) && read_payload[1];
@@ -354,24 +354,24 @@ module rmii_rx (
     if (read_enable) begin
       event_payload <= read_payload;
     end else if (abort_header) begin
-      event_payload <= {3'd0, byte_count};
+      event_payload <= byte_count;
     end
   end
 
-  // count bytes read, at most 128 a frame
+  // count bytes read, saturating at 2047; only the first 128 go on as bytes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      byte_count <= 8'd0;
+      byte_count <= 11'd0;
     end else if (read_enable && (read_kind == KIND_SOF)) begin
-      byte_count <= 8'd0;
-    end else if (read_enable && (read_kind == KIND_BYTE)) begin
-      byte_count <= byte_count + 8'd1;
+      byte_count <= 11'd0;
+    end else if (read_enable && (read_kind == KIND_BYTE) && (byte_count != LENGTH_MAX)) begin
+      byte_count <= byte_count + 11'd1;
     end
   end
 
   // take the EtherType from bytes 12 and 13
   always_ff @(posedge clk) begin
-    if (read_enable && (read_kind == KIND_BYTE) && (byte_count[7:1] == 7'd6)) begin
+    if (read_enable && (read_kind == KIND_BYTE) && (byte_count[10:1] == 10'd6)) begin
       ether_type <= {ether_type[7:0], read_payload[7:0]};
     end
   end
