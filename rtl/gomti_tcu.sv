@@ -907,6 +907,7 @@ module gomti_tcu
     .filter_rdata (filter_ram_rdata),
     .ring_rdata   (ring_rdata),
     .capture_rdata(capture_bist_rdata),
+    .capture_rdata_b(capture_rdata),
     .busy         (bist_busy),
     .done         (bist_done),
     .refused      (bist_refused),

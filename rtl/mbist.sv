@@ -18,10 +18,11 @@ module mbist
   output logic [8:0] bist_addr,
   output logic       bist_data,
 
-  // registered read data
+  // registered read data, the capture RAMs' from port A and port B
   input  logic [63:0]      filter_rdata,
   input  logic [5:0][63:0] ring_rdata,
   input  logic [1:0][31:0] capture_rdata,
+  input  logic [1:0][31:0] capture_rdata_b,
 
   // result
   output logic            busy,
@@ -158,7 +159,8 @@ module mbist
     assign mismatch[1 + ring] = stage2_read && (stage2_value ? !(&ring_rdata[ring]) : |ring_rdata[ring]);
   end
   for (genvar half = 0; half < 2; half++) begin : g_capture
-    assign mismatch[7 + half] = stage2_read && (stage2_value ? !(&capture_rdata[half]) : |capture_rdata[half]);
+    assign mismatch[7 + half] = stage2_read && (stage2_value ? !(&capture_rdata[half]) || !(&capture_rdata_b[half])
+                                                             : |capture_rdata[half] || |capture_rdata_b[half]);
   end
 
   // keep first failing address

@@ -19,7 +19,8 @@ module sram_capture (
   logic [31:0] dout_a;
   logic [31:0] dout_b;
 
-  // port A writes, port B reads; BIST runs on port A alone
+  // port A writes, port B reads. BIST writes and reads on port A and reads each address on
+  // port B in the same cycle as port A; rdata carries port B's result to mbist.
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK      (clk),
     .A_MEN      (write),
@@ -48,11 +49,11 @@ module sram_capture (
     .B_DOUT     (dout_b),
     .B_BM       ({32{1'b1}}),
     .B_BIST_CLK (clk),
-    .B_BIST_EN  (1'b0),
-    .B_BIST_MEN (1'b0),
+    .B_BIST_EN  (bist_mode),
+    .B_BIST_MEN (bist_enable),
     .B_BIST_WEN (1'b0),
-    .B_BIST_REN (1'b0),
-    .B_BIST_ADDR(9'd0),
+    .B_BIST_REN (!bist_write),
+    .B_BIST_ADDR(bist_addr),
     .B_BIST_DIN (32'd0),
     .B_BIST_BM  ({32{1'b1}})
   );
