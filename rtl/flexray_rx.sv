@@ -25,9 +25,11 @@ module flexray_rx #(
   // strobe four samples after a voted edge, where the vote window is centred on the bit
   localparam logic [2:0] STROBE_SAMPLE = 3'd4;
 
-  localparam logic [3:0] IDLE_BITS = 4'd11;
-  localparam logic [3:0] TSS_MIN_BITS = 4'd3;
-  localparam logic [3:0] TSS_MAX_BITS = 4'd15;
+  // A star or coupler truncates the TSS, so a receiver takes a low of 1 to 16 bits, the
+  // longest gdTSSTransmitter (15 bits) plus one.
+  localparam logic [4:0] IDLE_BITS = 5'd11;
+  localparam logic [4:0] TSS_MIN_BITS = 5'd1;
+  localparam logic [4:0] TSS_MAX_BITS = 5'd16;
 
   localparam logic [10:0] HEADER_CRC_POLY = 11'h385;
   localparam logic [10:0] HEADER_CRC_INIT = 11'h01A;
@@ -67,7 +69,7 @@ module flexray_rx #(
 
   state_t      state;
   section_t    section;
-  logic [3:0]  run_count;
+  logic [4:0]  run_count;
   logic [2:0]  bit_count;
   logic [7:0]  byte_count;
   logic [7:0]  byte_count_next;
@@ -195,29 +197,29 @@ module flexray_rx #(
     if (!rst_n) begin
       state <= STATE_WAIT_IDLE;
       section <= SECTION_HEADER;
-      run_count <= 4'd0;
+      run_count <= 5'd0;
       bit_count <= 3'd0;
       byte_count <= 8'd0;
       cut_seen <= 1'b0;
     end else if (frame_finish) begin
       state <= STATE_WAIT_IDLE;
-      run_count <= {3'd0, bit_value};
+      run_count <= {4'd0, bit_value};
     end else begin
       case (state)
         STATE_WAIT_IDLE: begin
           if (!bit_value) begin
-            run_count <= 4'd0;
-          end else if (run_count == IDLE_BITS - 4'd1) begin
+            run_count <= 5'd0;
+          end else if (run_count == IDLE_BITS - 5'd1) begin
             state <= STATE_READY;
           end else begin
-            run_count <= run_count + 4'd1;
+            run_count <= run_count + 5'd1;
           end
         end
 
         STATE_READY: begin
           if (!bit_value) begin
             state <= STATE_TSS;
-            run_count <= 4'd1;
+            run_count <= 5'd1;
           end
         end
 
@@ -225,9 +227,9 @@ module flexray_rx #(
           if (!bit_value) begin
             if (run_count == TSS_MAX_BITS) begin
               state <= STATE_WAIT_IDLE;
-              run_count <= 4'd0;
+              run_count <= 5'd0;
             end else begin
-              run_count <= run_count + 4'd1;
+              run_count <= run_count + 5'd1;
             end
           end else if (frame_start) begin
             state <= STATE_BSS_HIGH;
@@ -237,7 +239,7 @@ module flexray_rx #(
             cut_seen <= 1'b0;
           end else begin
             state <= STATE_WAIT_IDLE;
-            run_count <= 4'd1;
+            run_count <= 5'd1;
           end
         end
 
