@@ -53,7 +53,8 @@ Pins
    * - ``trig_in``, ``stop_in``, ``sync_in``
      - in
      - W
-     - Trigger, stop and time latch requests, active high, asynchronous.
+     - Trigger, stop and time latch requests, active high, asynchronous. Hold ``trig_in``
+       and ``stop_in`` high and low for at least two core cycles (17.4 ns) each.
    * - ``trig_out``
      - out
      - E
@@ -196,21 +197,24 @@ zero, and writes to them are ignored. Reads have no side effects.
      - 0x0000_0003
      - [0] ``CAP_RESET``, [1] ``RMII_RESET``, [2] ``DISCARD_ERR`` (discard frames with a
        CRC or format error), [3] ``TRIG_PIN_EN``, [4] ``STOP_PIN_EN``, [27:16]
-       ``CHAN_EN`` (one bit a channel, 0 to 11).
+       ``CHAN_EN`` (one bit a channel, 0 to 11). ``CHAN_EN`` acts on frames that start
+       after the write, ``DISCARD_ERR`` on frames that commit after it.
    * - 0x03
      - ``CMD``
      - WO
      - 0
      - Write 1 to act: [0] ``ARM``, [1] ``TRIGGER``, [2] ``STOP``, [3] ``BIST_START``,
-       [4] ``FILT_WRITE``, [5] ``FILT_READ``. Reads as zero.
+       [4] ``FILT_WRITE``, [5] ``FILT_READ``. Reads as zero. The bits of one write act
+       together, each on the state before the write. Set ``FILT_WRITE`` and ``FILT_READ``
+       in separate writes.
    * - 0x04
      - ``STATUS``
      - RO
      - 0x0000_0100
      - [1:0] ``STATE`` (0 IDLE, 1 ARMED, 2 TRIGGERED, 3 STOPPING), [2] ``ARM_REFUSED``,
        [3] ``BIST_REFUSED``, [4] ``BIST_BUSY``, [5] ``BIST_DONE``, [6] ``BIST_FAIL``,
-       [7] ``FILTER_VALID``, [8] ``EMPTY`` (no frame open, rings, heads, capture FIFO and
-       port empty). [2] and [3] clear at the next accepted command of their kind.
+       [7] ``FILTER_VALID``, [8] ``EMPTY`` (no frame being recorded, rings, heads, capture
+       FIFO and port empty). [2] and [3] clear at the next accepted command of their kind.
    * - 0x05, 0x06
      - ``TRIG_TIME_LO``, ``_HI``
      - RO
@@ -242,7 +246,8 @@ zero, and writes to them are ignored. Reads have no side effects.
      - ``BIST_ADDR0`` to ``8``
      - RO
      - 0
-     - [8:0] first failing address of each macro, in the order of ``BIST_FAIL``.
+     - [8:0] first failing address of each macro, in the order of ``BIST_FAIL``, 0 for a
+       macro that passed.
    * - 0x40 + 2n
      - ``CANn_NOMINAL`` (n = 0 to 7)
      - RW
@@ -281,6 +286,9 @@ or loaded otherwise, so that keys and stamps stay in order. With several parts i
 logger, drive all ``sync_in`` pins from one source and compute each part's offset from
 ``SYNC_TIME``.
 
+Write ``TRIGn_*`` only in IDLE. A frame that is open across such a write in another state
+may or may not match, whatever the old and the new condition.
+
 Buses
 -----
 
@@ -293,12 +301,14 @@ with the error flag set.
 
 The FlexRay receivers run at 10 Mb/s. They take eight samples a bit, vote over a window
 of five, and check the header CRC-11 and the frame CRC-24, whose start value is 0xFEDCBA
-on channel A and 0xABCDEF on channel B. A frame ends after its
-frame end sequence.
+on channel A and 0xABCDEF on channel B. They take every TSS that is low for 2.7 to 15.4
+bits at the pin, which covers 3 to 15 bits, and no TSS that is low for 2.4 bits or less or
+for 15.7 bits or more. Between those lengths the outcome depends on the sampling phase. A
+frame ends after its frame end sequence.
 
 The RMII receivers run at 100 Mb/s. A frame starts at the start frame delimiter and ends
-when ``crs_dv`` falls. ``rx_er`` during the frame, a CRC-32 mismatch or an odd number of
-nibbles sets the error flag.
+when ``crs_dv`` is low in two consecutive reference clock cycles. ``rx_er`` during the
+frame, a CRC-32 mismatch or an odd number of nibbles sets the error flag.
 
 Frame identifiers
 -----------------
@@ -347,7 +357,7 @@ Each accepted frame is kept as one record of 2 to 18 words of 64 bits. A record 
      - Field
    * - 0
      - [47:0]
-     - Time at start of frame
+     - Time at start of frame, as in the table below
    * - 0
      - [51:48]
      - Channel (0 to 7 CAN, 8 and 9 FlexRay A and B, 10 and 11 Ethernet)
@@ -361,6 +371,9 @@ Each accepted frame is kept as one record of 2 to 18 words of 64 bits. A record 
      - [29:0]
      - Identifier
    * - 1
+     - [31:30]
+     - Zero
+   * - 1
      - [47:32]
      - Header information
    * - 1
@@ -370,11 +383,32 @@ Each accepted frame is kept as one record of 2 to 18 words of 64 bits. A record 
      - [8b+7:8b]
      - Payload byte 8 (w - 2) + b; bytes past the length are zero
 
+The time at start of frame is the value that the time counter holds some cycles after an
+instant at the pins. The ranges cover the phase of that instant against ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Instant at the pins
+     - Cycles after it
+   * - CAN FD
+     - The falling edge of SOF
+     - S + 2 to S + 3, where S is the sample point of ``CANn_NOMINAL``
+   * - FlexRay
+     - (N + 1) bits after the falling edge of the TSS, where N is the TSS length rounded
+       to whole bits (the end of the FSS)
+     - -1 to 3
+   * - Ethernet
+     - The rising edge of ``rmii_ref_clk`` after the one that samples the last dibit of
+       the SFD
+     - 2 to 3
+
 The payload holds the CAN data field, the FlexRay payload and, for Ethernet, the frame
 from the destination address through the FCS. It is cut to its first 128 bytes, and the
-cut flag is then set. The error flag marks a CRC or format error. Errored frames are kept
-unless ``CTRL.DISCARD_ERR`` is 1. A frame that ends before its identifier is known leaves
-no record.
+cut flag is then set unless the RMII software reset ended the frame. The error flag marks a
+CRC or format error. Errored frames are kept unless ``CTRL.DISCARD_ERR`` is 1. A frame that
+ends before its header (identifier and header information) is complete leaves no record.
 
 Capture
 -------
@@ -450,9 +484,9 @@ the twelve rings. The key is the low K bits of the stamp (K = 28), compared modu
 2^K. Equal keys go to the lower channel. A record that is more than 2^(K-2) cycles old
 when it becomes a head is stale, and stale records go first, in channel order. The order
 within one channel is always the order of the frames' ends. The records that were in the
-rings at the trigger leave in exact stamp order. A frame that is still being received at
-a merge decision can be sent after a younger record of another channel, so allow one
-longest frame time of reordering across channels after the backlog.
+rings at the trigger leave in exact stamp order, after any stale records. A frame that is
+still being received at a merge decision can be sent after a younger record of another
+channel, so allow one longest frame time of reordering across channels after the backlog.
 
 Where several requests meet:
 
@@ -465,8 +499,15 @@ Where several requests meet:
      - The lower channel goes first.
    * - A trigger and a stop in the same cycle while ARMED
      - The trigger wins. The stop acts in the next cycle, from TRIGGERED.
-   * - A frame trigger and a pin or command trigger in the same cycle
-     - One trigger; the matching record carries the flag.
+   * - A frame trigger and a pin or command trigger
+     - One trigger. The matching record carries the flag if it is committed no later
+       than the cycle in which the other trigger acts, and no record carries it
+       otherwise. A rising edge of ``trig_in`` acts 2 to 3 cycles after it reaches the
+       pin, and ``CMD.TRIGGER`` within 8 cycles of the 40th rising edge of ``spi_sclk``.
+       A frame trigger acts 3 to 14 cycles after a CAN or FlexRay frame ends (for CAN,
+       from the sample point of the bit at which it ends), and 26 to 72 cycles after an
+       Ethernet frame ends, since its filter verdict comes later. Where these windows
+       overlap, the flag is free.
    * - Frames committing on several channels in one cycle
      - Each is committed; their order follows their keys.
    * - A register write and a hardware update of the same status bit
@@ -477,7 +518,8 @@ Where several requests meet:
      - Ignored; ``spi_miso`` released.
    * - SPI access while the capture reset is held
      - Served normally.
-   * - ``CMD.BIST_START`` outside IDLE, or with ``CTRL.CAP_RESET`` = 0
+   * - ``CMD.BIST_START`` outside IDLE, with ``CTRL.CAP_RESET`` = 0, or while a BIST run
+       is active
      - Refused: ``STATUS.BIST_REFUSED`` is set and nothing changes.
    * - ``CMD.ARM`` while the capture reset is held or a BIST run is active
      - Refused: ``STATUS.ARM_REFUSED`` is set and nothing changes.
@@ -491,7 +533,8 @@ Memory test
 with ``CTRL.CAP_RESET`` = 1. ``STATUS.BIST_BUSY`` is high while it runs (5,124
 cycles), then ``STATUS.BIST_DONE`` is set, ``STATUS.BIST_FAIL`` and ``BIST_FAIL`` give the
 result, and ``BIST_ADDRn`` the first failing address of each memory. The filter table is
-then invalid until you write it again.
+then invalid until you write it again. During a BIST run, ``CMD.FILT_WRITE`` has no effect
+and ``CMD.FILT_READ`` loads unknown data.
 
 Scan
 ----
