@@ -138,13 +138,13 @@ reason = "Toggle handshake: the request toggle flips once per access into the tw
 [[crossing]]
 scheme = "qualified"
 from = ["u_spi_slave.access_write", "u_spi_slave.access_addr", "u_spi_slave.access_wdata"]
-reason = "SPI holding registers: they load only on the spi_sclk edge that flips the request toggle and then hold until the next request, at least eight spi_sclk edges later. The clk side uses them only in the access_valid cycle, which follows from u_request_sync, and the SDC bounds each path to two core cycles."
+reason = "SPI holding registers: they load on the same spi_sclk edge that flips the request toggle and then hold until the next request, at least eight spi_sclk edges later. The clk side uses them only in the access_valid cycle and takes them on the second clk edge after the first stage of u_request_sync has taken the toggle, which may come as little as two core cycles after the toggle arrives. A held word is stable there if its delay is at most the toggle's delay plus two core cycles, less its sampling register's setup, the first stage's hold, the spi_sclk skew from the toggle's register to the word's (the write data clock gate's delay) and the clk skew from the first stage to the sampling register; the SDC bounds each spi_sclk to clk path to one core cycle, which leaves the other cycle for those."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_spi_slave.read_data"]
 to = ["u_spi_slave.shift"]
-reason = "Read data is captured in the clk cycle that flips the acknowledge toggle and holds until the next request. The shift register loads it at the last dummy edge only when the acknowledge has come through u_ack_sync (answered); otherwise it sends zeros."
+reason = "Read data is captured on the clk edge that flips the acknowledge toggle and holds until the next request. The shift register loads it at the last dummy edge only when the acknowledge has come through u_ack_sync (answered), so at least two spi_sclk cycles (100 ns) after the first stage has taken the toggle; otherwise it sends zeros. The SDC bounds each clk to spi_sclk path to one core cycle."
 
 # scan added by the flow
 [[inserted]]

@@ -71,11 +71,27 @@ set_input_delay {*}$rmii_reference -max 10.0 $rmii_inputs
 set_input_delay {*}$rmii_reference -min 2.0 $rmii_inputs
 
 # SPI slave
+# Mode 0: the host changes spi_mosi within 20 ns after the falling edge of spi_sclk, and the
+# chip samples it on the next rising edge, so the input delays count from the falling edge: 5 ns
+# remain before the sampling edge, and the data holds until 25 ns after it. spi_cs_n is no
+# data: low, it releases the asynchronous reset of the bit counter, shift register, command and
+# read phase (recovery and removal against the rising edge), and enables the spi_miso pad. The
+# host leaves 25 ns from its fall to the first rising edge; timed from the falling edge, its
+# release has 5 ns, which that covers.
+set spi_inputs [get_ports {spi_cs_n spi_mosi}]
+set_input_delay -clock spi_sclk -clock_fall -max 20.0 $spi_inputs
+set_input_delay -clock spi_sclk -clock_fall -min 0.0 $spi_inputs
 set spi_reference [list -clock spi_sclk]
-set_input_delay {*}$spi_reference -max 20.0 [get_ports {spi_cs_n spi_mosi}]
-set_input_delay {*}$spi_reference -min 0.0 [get_ports {spi_cs_n spi_mosi}]
 set_output_delay {*}$spi_reference -max 20.0 [get_ports spi_miso]
 set_output_delay {*}$spi_reference -min 0.0 [get_ports spi_miso]
+# The select also enables the spi_miso pad. The host takes the first bit of data at the 17th
+# rising edge, and until then the chip drives 0, so the first rising edge after the select is no
+# deadline for the enable. Bound that pin to pin path to 10 ns beside the 20 ns of input
+# delay and 20 ns of output delay: one spi_sclk cycle, counted from the falling edge that
+# launches the select. The bond pad over the pad cell is the same node as the port, and its pin
+# ends the same path in the layout, so it takes the same bound.
+set_max_delay 50.0 -from [get_ports spi_cs_n] \
+  -to [concat [get_ports spi_miso] [get_pins -quiet IO_BOND_u_pad_spi_miso/pad]]
 
 # capture port
 # Time the forwarded clock's own pad path as data against clk, so that cap_clk leaves within one
@@ -117,10 +133,20 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_clocks rmii_ref_clk] -to [g
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rmii_ref_clk]
 set_false_path -hold -from [get_clocks rmii_ref_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks rmii_ref_clk]
-# SPI requests and answers cross by a toggle handshake. The words are held still from before the
-# toggle until two clk edges after it has passed its synchronizer, so each crossing is bounded to
-# two core cycles.
-set_max_delay 17.39 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
-set_max_delay 17.39 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
+# SPI requests and answers cross by a toggle handshake. hold_write, hold_addr and hold_wdata load
+# on the spi_sclk edge that flips request_toggle, and reg_file and read_data take them on the
+# second clk edge after the first stage of u_request_sync has taken the toggle, so that edge may
+# follow the toggle's own arrival by as little as two core cycles. A held word is therefore stable
+# where it is sampled only if its delay is at most the toggle's delay plus two core cycles, less
+# its sampling register's setup, the first stage's hold, the spi_sclk skew from the toggle's
+# register to the word's (the write data clock gate's delay) and the clk skew from the first
+# stage to the sampling register. The toggle's delay is at least 0, so each spi_sclk to clk path
+# is bounded to one core cycle, which leaves the other cycle for those.
+# Back in spi_sclk, read_data loads on the clk edge that flips ack_toggle, and the shift register
+# takes it only on the second spi_sclk edge after the first stage of u_ack_sync has taken the
+# acknowledge, at least two spi_sclk cycles (100 ns) after it; each clk to spi_sclk path is
+# bounded to one core cycle as well.
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
