@@ -198,7 +198,12 @@ SPI bus
 
 The SPI slave works in mode 0 at up to 20 MHz. Leave 25 ns from the falling edge of
 ``spi_cs_n`` to the first rising edge of ``spi_sclk``, and keep ``spi_cs_n`` high for at
-least 35 ns between transfers (Gomti-TCU interface, SPI transfers and Reset). ``spi_miso``
+least 35 ns between transfers (Gomti-TCU interface, SPI transfers and Reset). Sign-off
+times ``spi_mosi`` and ``spi_cs_n`` from the falling edge of ``spi_sclk`` with 0 to 20 ns
+of input delay: each is valid at its pin from 20 ns after a falling edge until the next
+falling edge, that is from 5 ns before the rising edge that samples it to 25 ns after it.
+The fall of ``spi_cs_n`` is timed to arrive 5 ns before the first rising edge, within the
+25 ns that the host leaves, and its enable of ``spi_miso`` at 10 ns from pin to pin. ``spi_miso``
 changes after a rising edge of ``spi_sclk``, and the host samples it at the next one.
 Sign-off times it with 20 ns of output delay in the 50 ns cycle, so the data is valid at
 the pin within 30 ns of the edge. The hand-off timing models of run 017 give about 7.5 ns

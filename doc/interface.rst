@@ -296,15 +296,16 @@ The CAN FD receivers follow ISO 11898-1 for classic and FD frames with base and 
 identifiers, at the nominal and data bit times of ``CANn_NOMINAL`` and ``CANn_DATA``. They
 hard-synchronize at the start of frame and resynchronize on every recessive-to-dominant
 edge by up to a quarter of the bit time. They listen only and never drive the bus. A
-frame ends after its ACK delimiter. A stuff, form or CRC error ends the frame at once
-with the error flag set.
+frame ends at the sample point of its sixth end-of-frame bit. A stuff, form or CRC error
+ends the frame at once with the error flag set; a dominant bit in end-of-frame bits 1 to 6
+is a form error. A dominant seventh end-of-frame bit is an overload flag and leaves the
+frame valid.
 
 The FlexRay receivers run at 10 Mb/s. They take eight samples a bit, vote over a window
 of five, and check the header CRC-11 and the frame CRC-24, whose start value is 0xFEDCBA
-on channel A and 0xABCDEF on channel B. They take every TSS that is low for 2.7 to 15.4
-bits at the pin, which covers 3 to 15 bits, and no TSS that is low for 2.4 bits or less or
-for 15.7 bits or more. Between those lengths the outcome depends on the sampling phase. A
-frame ends after its frame end sequence.
+on channel A and 0xABCDEF on channel B. They take a TSS of 1 to 16 bits, which a star or
+coupler may have shortened from the transmitter's 3 to 15, and no TSS of 17 bits or more.
+A frame ends after its frame end sequence.
 
 The RMII receivers run at 100 Mb/s. A frame starts at the start frame delimiter and ends
 when ``crs_dv`` is low in two consecutive reference clock cycles. ``rx_er`` during the
@@ -428,7 +429,7 @@ Capture moves through four states, shown in ``STATUS.STATE``.
      - ``CMD.ARM`` to ARMED. A BIST run starts only here.
    * - ARMED
      - frames that start from now on
-     - overwrite: a full ring drops its oldest records
+     - overwrite: a ring drops its oldest records to keep room for a longest record
      - a trigger to TRIGGERED; a stop empties the rings, unsent, and returns to IDLE
    * - TRIGGERED
      - yes

@@ -2,7 +2,8 @@ Gomti-TCU ring and merge protocol
 =================================
 
 Every channel keeps its records in a ring of 256 words, and two channels share each ring
-macro. Before the trigger a ring overwrites its oldest records. At the trigger every ring
+macro. Before the trigger a ring frees its oldest records to keep room for a longest
+record. At the trigger every ring
 becomes a FIFO, the merge loads two head keys of each ring into flops, and each time it
 pops a head the ring controller copies that record into the capture FIFO. This document
 gives the protocol between the ring controllers in ``ring_manager`` and the merge in
@@ -27,8 +28,8 @@ other in the order of the table, modulo 256, and a ring is empty when all four a
      - Moves
    * - tail
      - The oldest word that the ring still owns
-     - Overwrite mode: past the oldest record, by the length read from its word 0.
-       FIFO mode: past a record once its last word has been read for the copy.
+     - Overwrite mode: past the oldest record, by the length read from its word 0, while
+       the commit pointer is more than 238 words ahead of the tail. FIFO mode: past a record once its last word has been read for the copy.
    * - head-load pointer
      - Word 0 of the first committed record that is not yet in a head
      - By the record length, when that record's word 0 has been read for a head load
@@ -56,7 +57,8 @@ and flags) are put into the write buffer, which is then full, and written. The c
 pointer moves to the write pointer in the cycle after word 0 is written, so a head load
 never reads a word 0 that is still in the buffer. A rejected frame, and a frame with an
 error while ``CTRL.DISCARD_ERR`` is set, moves the write pointer back to the commit
-pointer and leaves no trace.
+pointer and leaves no trace. The open frame writes only into free words (Overwrite mode),
+so such a frame frees no record either.
 
 A frame trigger fires when the matching record is committed, and ``fifo_mode`` is high
 from the next cycle. The matching record is therefore committed
@@ -66,11 +68,16 @@ never overwritten.
 Overwrite mode
 --------------
 
-Before the trigger (``fifo_mode`` low), a write that finds the ring full (the write
-pointer one ring length ahead of the tail) waits while the controller reads word 0 at the
-tail and moves the tail past that record. The heads stay empty, so nothing else refers to
-the words that are overwritten. The open frame is at most 18 words, so a ring always holds
-a committed record to drop while a write waits.
+Before the trigger (``fifo_mode`` low), the ring keeps room for a record of the largest
+size (18 words) beyond the commit pointer. While the commit pointer is more than 238 words
+ahead of the tail, the controller reads word 0 at the tail and moves the tail past that
+record. The tail moves only after a commit, and the open frame writes only into free words,
+so a frame that leaves no record frees none. A commit of 18 words over records of 2 words
+needs nine moves of three cycles, which end 27 cycles after the commit (28 for the upper
+channel, whose read waits one cycle behind the lower channel's). The next frame of the
+channel fills its first payload word no sooner than 8 bytes after its start (71 cycles at
+100 Mb/s), so no write waits for the tail; a write that would pass the tail would wait.
+The heads stay empty, so nothing else refers to the freed words.
 
 FIFO mode and drops
 -------------------
@@ -86,8 +93,9 @@ zero. Since room is reserved for the whole record at admission, an admitted fram
 waits for room, which matters because the bus does not wait for the ring.
 
 When ``fifo_mode`` rises, a tail read that is in flight is abandoned and its data is
-ignored, so no record is dropped from a ring after the trigger. The head-load pointer
-then starts from the tail. A ring controller acts on the rise of ``fifo_mode`` before it
+ignored, so no record is dropped from a ring after the trigger. A ring whose tail moves
+the rise cuts short holds up to 256 words and admits no frame until a copy frees room.
+The head-load pointer then starts from the tail. A ring controller acts on the rise of ``fifo_mode`` before it
 acts on read data or a pop that arrives in the same cycle.
 
 Head loading and refill

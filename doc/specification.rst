@@ -33,8 +33,9 @@ A frame passes through six steps.
    (words 1 and 0 are written last), and a rejected frame is discarded by resetting the
    write pointer. Frames with an error are kept with the error flag, or discarded when
    ``CTRL.DISCARD_ERR`` is set. A cut frame is always kept, with the cut flag.
-4. While capture is armed, a full ring overwrites its oldest records, so it always holds
-   the newest. A trigger switches every ring to FIFO mode. From then on a full ring drops
+4. While capture is armed, a ring frees its oldest records after each commit until a
+   longest record (18 words) fits again, so it always holds the newest, and a frame that
+   leaves no record frees none. A trigger switches every ring to FIFO mode. From then on a full ring drops
    new frames, counts them, and writes the count into the next record that fits.
 5. ``merge_tree`` holds the next two head keys of every ring in flops and picks the
    oldest head every two cycles. The heads stay empty until the trigger. The ring
@@ -139,8 +140,10 @@ Records and the merge
 
 A record is 2 to 18 words of 64 bits (Gomti-TCU interface, Records). Word 0 holds the
 stamp, channel, payload length and flags, and word 1 the identifier, header information
-and drop count. A ring is 256 words, one half of a 512x64 macro, so it holds between 14
-and 128 records.
+and drop count. A ring is 256 words, one half of a 512x64 macro. Before the trigger it
+keeps room for a longest record beyond its newest, so a full ring holds 221 to 238 words,
+between 13 and 119 records; the record that commits at the trigger, or one committed less
+than 28 cycles before it, can add one more.
 
 The key of a head is the low K bits of its stamp, where K is ``MERGE_KEY_WIDTH`` (28 to
 40). Keys are compared modulo 2^K: key a is older than key b when ``(a - b) mod 2^K`` has
@@ -628,10 +631,20 @@ clock is declared false or multicycle for setup.
      - func
      - Gray pointers through synchronizers, and FIFO words read only once the synchronized
        pointer shows them.
-   * - Maximum delay of two core cycles, no hold, between ``clk`` and ``spi_sclk``
+   * - Maximum delay of one core cycle, no hold, between ``clk`` and ``spi_sclk``
      - func
-     - Toggle handshake; the held words are stable for at least two synchronizer cycles
-       before the toggle is seen.
+     - Toggle handshake. The held words load on the ``spi_sclk`` edge that flips the
+       request toggle and are taken on the second ``clk`` edge after the synchronizer's
+       first stage takes it, which can come two core cycles after the toggle arrives; one
+       core cycle leaves the other for setup, the write data clock gate and skew. Read data
+       loads on the ``clk`` edge that flips the acknowledge and is taken at least two
+       ``spi_sclk`` cycles later.
+   * - Maximum delay of 50 ns from ``spi_cs_n`` to ``spi_miso`` and to its bond pad's pin
+     - func
+     - The select enables the pad directly. The host takes no data bit before the 17th
+       rising edge of ``spi_sclk``, and the chip drives 0 until then: 10 ns from pin to pin
+       beside 20 ns of input delay from the falling edge and the port's 20 ns output delay.
+       The bond pad over the pad cell is the same node as the port.
    * - Maximum delay of 30 ns from ``rst_n`` to ``spi_miso`` and to its bond pad's pin
      - func
      - The reset releases the pad's enable directly: 10 ns from pin to pin beside the
@@ -827,9 +840,10 @@ memory fault or an order that the interface leaves free.
      - Unreachable. ``byte_count`` then clears at a start of frame in any frame state,
        which differs only if channel 0 or 1 starts a frame before its last one has
        committed. Their verdicts come within thirteen searches (about 270 cycles) of the
-       header, which ends at least 25 bits (400 cycles at the fastest bit time of 16
-       cycles) before the end of frame, and the commit about 20 cycles after the end. The next start of frame is at
-       least 110 cycles after the end.
+       header, which ends at least 24 bits (384 cycles at the fastest bit time of 16
+       cycles) before the end of frame at the sixth end-of-frame bit, and the commit about
+       20 cycles after the end. The next start of frame is at least 50 cycles after the
+       end.
    * - 107
      - control
      - ``spi_slave.sv:96``, ``hold_write`` never reset

@@ -120,8 +120,10 @@ least one cycle without an event.
 that ends in error before its header gives ``rx_eof`` with no ``rx_hdr``. An Ethernet frame
 cut by the RMII software reset after its EtherType gives ``rx_hdr`` and then ``rx_eof``
 with ``rx_err``. The next
-``rx_sof`` of a channel comes at least 110 cycles after its ``rx_eof``, which every bus's
-interframe gap ensures; ``ring_manager`` needs about 20 cycles after the later of the end
+``rx_sof`` of a channel comes at least 50 cycles after its ``rx_eof``: for CAN three
+nominal bits, one cycle and the sample point (64 cycles at the fastest bit time of 16
+cycles with the next transmitter in phase), for FlexRay and Ethernet at least 110 cycles,
+which their interframe gaps ensure; ``ring_manager`` needs about 20 cycles after the later of the end
 of frame and the verdict to commit, and ignores a start of frame before then.
 
 Stamp and filter to the datapath
@@ -139,8 +141,8 @@ engine searches the waiting channel with the nearest deadline first: the Etherne
 whose header comes at the end of the frame, then FlexRay, then CAN, lowest channel first
 within each. An Ethernet verdict thus comes at most three searches of 20 cycles (and a
 host access in each) after ``rx_hdr``, well before the next start of frame 110 cycles
-after ``rx_eof``; FlexRay and CAN headers end at least 345 and 400 cycles before their
-frames, and their verdicts wait for at most five and thirteen searches. The verdict
+after its ``rx_eof``; FlexRay and CAN headers end at least 345 and 384 cycles before their
+``rx_eof``, and their verdicts wait for at most five and thirteen searches. The verdict
 can come before or after ``fe_eof``. ``clear`` drops every open frame without further
 events. ``time_now`` is the 48-bit counter.
 
