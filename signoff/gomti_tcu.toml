@@ -14,8 +14,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# the capture RAMs' model is the kit's core with a port B read fault that the bench can plant
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/capture_ram_model.sv"]
 
 # pad cells at each corner
 [[corner]]

@@ -223,7 +223,24 @@ module can_bus_model #(
     // End of frame and intermission. A node with a frame waiting may start it in the
     // third bit of intermission, which ISO 11898-1 makes every receiver accept as SOF.
     eof_index = wire_level.size();
+    if (frame.eof_flag_bit > 0) begin
+      add_eof_flag(frame);
+      return;
+    end
     repeat (can_early_start[CHANNEL] ? 9 : 10) add_wire(1'b1, NOMINAL);
+  endfunction
+
+  // Another node's flag in end of frame: recessive EOF bits up to its first bit, its
+  // dominant bits, then the 8 recessive bits of its delimiter and intermission. A flag in
+  // EOF bits 1 to 6 is an error flag, and the frame ends where it starts; one in EOF bit 7
+  // is an overload flag, and the frame ends as a good one.
+  function automatic void add_eof_flag(bus_frame frame);
+    repeat (frame.eof_flag_bit - 1) add_wire(1'b1, NOMINAL);
+    if (frame.eof_flag_bit <= 6) begin
+      eof_index = wire_level.size();
+    end
+    repeat (frame.eof_flag_length) add_wire(1'b0, NOMINAL);
+    repeat (can_early_start[CHANNEL] ? 10 : 11) add_wire(1'b1, NOMINAL);
   endfunction
 
   // send six equal bits after the control field, then the error frame
@@ -266,6 +283,12 @@ module can_bus_model #(
         if (frame.error inside {ERROR_RX_ER, ERROR_ODD_NIBBLE, ERROR_HEADER_CRC}) begin
           check_fail($sformatf("channel %0d: error kind %s does not apply to CAN", CHANNEL,
                                frame.error.name()));
+        end
+        if ((frame.error == ERROR_EOF) != (frame.eof_flag_bit inside {[1:6]}) ||
+            !(frame.eof_flag_bit inside {[0:7]}) || (frame.eof_flag_bit == 7 && frame.error != ERROR_NONE) ||
+            (frame.eof_flag_bit > 0 && !(frame.eof_flag_length inside {[6:12]}))) begin
+          check_fail($sformatf("channel %0d: %s with a flag of %0d bits in EOF bit %0d", CHANNEL,
+                               frame.error.name(), frame.eof_flag_length, frame.eof_flag_bit));
         end
         build(frame);
         foreach (wire_level[index]) begin

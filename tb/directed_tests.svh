@@ -489,6 +489,7 @@
     end
     command(CMD_STOP);
     expect_state(STATE_IDLE, 50.0, "RMII reset");
+    rmii_reset_long_frames();
 
     // RMII reset in each clk cycle around the end of a frame's crossing
     note("RMII reset in each cycle of a frame crossing");
@@ -616,6 +617,73 @@
     expect_state(STATE_IDLE, 50.0, "test mode");
   endtask
 
+  // RMII reset after byte 128 of a 400-byte frame on each port, armed and triggered: each
+  // record has the error flag, no cut flag, its first 128 bytes, and the bytes received as
+  // its length. The write's 40th rising edge of spi_sclk falls in the middle of byte 200
+  // of port 0's frame, and past byte 128 of port 1's, which starts 60 byte times after
+  // port 0's first byte. A port has received N bytes at that edge, each byte's last dibit
+  // taken at the rising reference clock edge after the bus model drives it. The count may
+  // lack the last of them, still in its clock crossing, which takes less than a byte time
+  // (80 ns); and the reset reaches the receiver within 8 clk cycles of the edge and three
+  // reference clock cycles, 130 ns, before byte N + 2 ends. The length is then N - 1 to
+  // N + 2.
+  task automatic rmii_reset_long_frames();
+    bus_frame frames[2];
+    capture_record records[$];
+    realtime edge_time;
+    realtime target;
+    note("RMII reset after byte 128 of a frame on each port");
+    filter_accept_all(12'h800);
+    ctrl_set(32'h800 << CTRL_CHAN_EN_LSB);
+    captured.delete();
+    command(CMD_ARM);
+    command(CMD_TRIGGER);
+    frames[0] = new_ethernet_frame(ETHERNET_0, 400, 16'h88B9);
+    frames[1] = new_ethernet_frame(ETHERNET_1, 400, 16'h88BA);
+    send_frame(frames[0]);
+    wait_frame_started(frames[0]);
+    #(60 * 4 * RMII_PERIOD);
+    send_frame(frames[1]);
+    target = frames[0].sof_time + 200.5 * 4 * RMII_PERIOD - (SPI_SELECT_LEAD_NS + 39 * SPI_PERIOD);
+    #(target - $realtime);
+    fork
+      ctrl_set(CTRL_RMII_RESET);
+      begin
+        repeat (40) @(posedge spi_sclk);
+        edge_time = $realtime;
+      end
+    join
+    wait_bus_idle();
+    ctrl_clear(CTRL_RMII_RESET);
+    wait_cycles(100);
+    collect_records(2, 40.0, records, "RMII reset after byte 128");
+    foreach (records[index]) begin
+      int port = int'(records[index].words[0][51:48]) - ETHERNET_0;
+      int received;
+      int length;
+      string label;
+      if (port < 0 || port > 1) begin
+        check_fail($sformatf("RMII reset after byte 128: record on channel %0d", port + ETHERNET_0));
+        continue;
+      end
+      received = int'($floor((edge_time - frames[port].sof_time + RMII_PERIOD / 2.0) / (4 * RMII_PERIOD)));
+      length = int'(records[index].words[1][42:32]);
+      label = $sformatf("RMII reset after byte 128, port %0d, %0d bytes received at the write's 40th edge",
+                        port, received);
+      check_record(records[index], frames[port], label, 1'b1);
+      check_equal({label, ": payload length"}, records[index].words[0][59:52], PAYLOAD_LIMIT);
+      if (length < received - 1 || length > received + 2) begin
+        check_fail($sformatf("%s: info [10:0] %0d, expected %0d to %0d", label, length,
+                             received - 1, received + 2));
+      end else begin
+        note($sformatf("%s: info [10:0] %0d", label, length));
+      end
+    end
+    command(CMD_STOP);
+    expect_state(STATE_IDLE, 50.0, "RMII reset after byte 128");
+    ctrl_clear(32'h800 << CTRL_CHAN_EN_LSB);
+  endtask
+
   // check that cap_clk follows clk for 16 cycles
   task automatic check_test_clock(input string label);
     int mismatches = 0;
@@ -700,6 +768,10 @@
       check_fail($sformatf("BIST: %0d records on the capture port", captured.size()));
     end
 
+    // a port B read fault in each capture RAM, at one address
+    bist_port_b_fault(0, 9'h0A5, 13, 1'b1);
+    bist_port_b_fault(1, 9'h1C3, 30, 1'b0);
+
     // frames rejected until the table is written again
     note("capture after BIST with the filter table not written");
     ctrl_clear(CTRL_CAP_RESET);
@@ -722,6 +794,36 @@
     spi_read(REG_STATUS, data);
     check_equal("FILTER_VALID after the table write", data[7], 1'b1);
     short_capture(SHORT_CHANNELS, "after BIST");
+  endtask
+
+  // Plant a fault in port B of one capture RAM: one bit of the word read at one address
+  // stuck. BIST must flag that macro alone, with the faulty address as its first failing
+  // one, since no other address fails. Capture RAM n is macro 7 + n.
+  task automatic bist_port_b_fault(input int ram, input bit [8:0] address, input int bit_index,
+                                   input bit value);
+    logic [31:0] data;
+    bit matched;
+    string label = $sformatf("BIST with capture RAM %0d port B bit %0d stuck at %0d at 0x%03h",
+                             ram, bit_index, value, address);
+    note(label);
+    port_b_fault_macro = ram;
+    port_b_fault_address = int'(address);
+    port_b_fault_bit = bit_index;
+    port_b_fault_value = value;
+    command(CMD_BIST_START);
+    wait_status(STATUS_BIST_BUSY | STATUS_BIST_DONE, STATUS_BIST_DONE, 200.0, matched);
+    if (!matched) begin
+      check_fail({label, ": BIST did not finish"});
+    end
+    spi_read(REG_STATUS, data);
+    check_equal({label, ": STATUS.BIST_FAIL"}, data[6], 1'b1);
+    reg_check(REG_BIST_FAIL, 32'(1) << (7 + ram));
+    for (int macro = 0; macro < 9; macro++) begin
+      spi_read(7'(REG_BIST_ADDR0 + macro), data);
+      check_equal($sformatf("%s: BIST_ADDR%0d", label, macro), data,
+                  (macro == 7 + ram) ? 32'(address) : 32'h0);
+    end
+    port_b_fault_macro = -1;
   endtask
 
   // SPI run: first transfers after each reset, early and late select release, cut-short

@@ -114,7 +114,7 @@ module flexray_bus_model #(
           check_fail($sformatf("channel %0d: FlexRay payload of %0d bytes", CHANNEL,
                                frame.data.size()));
         end
-        if (frame.error inside {ERROR_STUFF, ERROR_RX_ER, ERROR_ODD_NIBBLE}) begin
+        if (frame.error inside {ERROR_STUFF, ERROR_RX_ER, ERROR_ODD_NIBBLE, ERROR_EOF}) begin
           check_fail($sformatf("channel %0d: error kind %s does not apply to FlexRay", CHANNEL,
                                frame.error.name()));
         end

@@ -59,7 +59,7 @@ module rmii_bus_model #(
       if (send_queue[CHANNEL].size() > 0 && !bus_pause[CHANNEL]) begin
         bus_busy[CHANNEL] = 1'b1;
         frame = send_queue[CHANNEL].pop_front();
-        if (frame.error inside {ERROR_STUFF, ERROR_FORM, ERROR_HEADER_CRC}) begin
+        if (frame.error inside {ERROR_STUFF, ERROR_FORM, ERROR_HEADER_CRC, ERROR_EOF}) begin
           check_fail($sformatf("channel %0d: error kind %s does not apply to Ethernet", CHANNEL,
                                frame.error.name()));
         end

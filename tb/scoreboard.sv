@@ -36,8 +36,10 @@ package gomti_scoreboard;
     endfunction
 
     // The frame as the chip should store it. CAN stuff errors come right after the
-    // control field, so no payload byte is complete. A FlexRay header CRC error may stop
-    // the receiver before it gives the header, so that frame may leave no record.
+    // control field, so no payload byte is complete. A CAN frame with a form error in its
+    // end of frame leaves a record with the error flag, or none. A FlexRay header CRC
+    // error may stop the receiver before it gives the header, so that frame may leave no
+    // record.
     function model_frame convert(bus_frame frame);
       model_frame result = new(frame.channel);
       int length = frame.payload_length();
@@ -58,6 +60,10 @@ package gomti_scoreboard;
       if (frame.channel < CAN_CHANNELS) begin
         if (frame.error == ERROR_STUFF) begin
           result.payload.delete();
+        end
+        if (frame.error == ERROR_EOF) begin
+          result.record_optional = 1'b1;
+          result.length_min = 0;
         end
       end else if (frame.channel < ETHERNET_0) begin
         if (frame.error == ERROR_HEADER_CRC) begin

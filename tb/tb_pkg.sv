@@ -124,7 +124,8 @@ package tb_pkg;
     ERROR_FORM,
     ERROR_RX_ER,
     ERROR_ODD_NIBBLE,
-    ERROR_HEADER_CRC
+    ERROR_HEADER_CRC,
+    ERROR_EOF
   } error_kind_t;
 
   // CAN data length
@@ -167,6 +168,12 @@ package tb_pkg;
     bit rtr;
     bit [3:0] dlc;
 
+    // Another node's flag after the ACK delimiter: it starts in EOF bit eof_flag_bit (0 for
+    // none) and lasts eof_flag_length dominant bits. Bits 1 to 6 are an error flag and go
+    // with ERROR_EOF; bit 7 is an overload flag and leaves the frame good.
+    int eof_flag_bit;
+    int eof_flag_length;
+
     // FlexRay
     bit [10:0] frame_id;
     bit [5:0] cycle_count;
@@ -198,6 +205,8 @@ package tb_pkg;
       channel = channel_number;
       error = ERROR_NONE;
       normal = 1'b1;
+      eof_flag_bit = 0;
+      eof_flag_length = 6;
     endfunction
 
     // payload bytes on the wire
@@ -285,6 +294,13 @@ package tb_pkg;
   bit can_early_start[CAN_CHANNELS];
   bit bus_pause[CHANNELS];
   bit bus_busy[CHANNELS];
+
+  // Port B read fault of the capture RAM model: capture RAM 0 or 1 (-1 for none), the
+  // address whose port B reads it spoils (-1 for every address), and the stuck bit and value
+  int port_b_fault_macro = -1;
+  int port_b_fault_address = -1;
+  int port_b_fault_bit = 0;
+  bit port_b_fault_value = 1'b0;
 
   // report a failed check
   function automatic void check_fail(string message);

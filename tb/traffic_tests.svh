@@ -778,9 +778,9 @@
   endtask
 
   // Check that the records held at the trigger fill a CAN ring whose tail holds 2-word
-  // records. The ring moves its tail only to make room, one record at a time, so the
-  // committed words stay within three of the ring size: one word of odd fill and the two
-  // that a tail move frees before its commit.
+  // records. The ring moves its tail only to keep room for a longest record, one record
+  // at a time, so the committed words stay within three of the ring size less that room:
+  // one word of odd fill and the two that a tail move frees before its commit.
   function automatic void check_ring_full(input int channel, input longint trigger_cycle);
     int words = 0;
     foreach (board.records[index]) begin
@@ -789,7 +789,7 @@
         words += board.records[index].words.size();
       end
     end
-    if (words < gomti_model::RING_WORDS - 3) begin
+    if (words < gomti_model::RING_WORDS - gomti_model::LARGEST_RECORD - 3) begin
       check_fail($sformatf("full ring: channel %0d held %0d words at the trigger", channel, words));
     end else begin
       note($sformatf("full ring: channel %0d held %0d words at the trigger", channel, words));
@@ -1208,6 +1208,128 @@
     traffic_wait_idle("errors discarded", 100.0);
     traffic_port_quiet(500, 100.0);
     board.check();
+    discard_in_full_ring();
+    reject_in_full_ring();
+  endtask
+
+  // Check that a channel's records are those of the newest count frames of a list, each
+  // once
+  function automatic void check_newest_kept(input string label, input bus_frame frames[$],
+                                            input int count);
+    int first = frames.size() - count;
+    int channel_records = 0;
+    foreach (frames[index]) begin
+      int record = board.record_of(frames[index]);
+      if (index >= first && record < 0) begin
+        check_fail($sformatf("%s: frame %0d of %0d, held in the ring, not sent", label, index + 1,
+                             frames.size()));
+      end else if (index < first && record >= 0) begin
+        check_fail($sformatf("%s: frame %0d of %0d sent, though the ring held only the newest %0d",
+                             label, index + 1, frames.size(), count));
+      end
+    end
+    foreach (board.records[index]) begin
+      channel_records += int'(board.records[index].words[0][51:48] == 4'(frames[0].channel));
+    end
+    if (channel_records != count) begin
+      check_fail($sformatf("%s: %0d records of channel %0d, expected %0d", label, channel_records,
+                           frames[0].channel, count));
+    end
+  endfunction
+
+  // A ring took a frame that leaves no record after frames, and a control ring the same
+  // frames alone. The control's records are the newest that fit in a ring, and the first
+  // ring sent every record that it held before the frame: the same newest ones.
+  function automatic void check_held_sent(input string label, input bus_frame frames[$],
+                                          input bus_frame control[$], input int words);
+    int held = 0;
+    int expected = (gomti_model::RING_WORDS - gomti_model::LARGEST_RECORD) / words;
+    foreach (control[index]) begin
+      held += int'(board.record_of(control[index]) >= 0);
+    end
+    note($sformatf("%s: channel %0d sent %0d records of %0d-word frames, channel %0d, which had the frame that leaves no record, %0d",
+                   label, control[0].channel, held, words, frames[0].channel, board.records.size() - held));
+    if (held != expected) begin
+      check_fail($sformatf("%s: channel %0d's ring held %0d records of %0d words, expected the newest %0d",
+                           label, control[0].channel, held, words, expected));
+    end
+    check_newest_kept($sformatf("%s, channel %0d", label, control[0].channel), control, held);
+    check_newest_kept($sformatf("%s, channel %0d", label, frames[0].channel), frames, held);
+  endfunction
+
+  // A frame that leaves no record in a full ring, overwrite mode: 140 classic base frames
+  // without data on CAN 0 at 16 cycles a bit fill its ring with 2-word records, then a
+  // 64-byte CAN FD frame with a CRC error is discarded at its end under DISCARD_ERR. CAN 1
+  // takes the same 140 frames at the same times, alone. Both send the newest 119.
+  task automatic discard_in_full_ring();
+    string label = "discard in a full ring";
+    bus_frame frames[$];
+    bus_frame control[$];
+    bus_frame frame;
+    traffic_begin(label, 12'h003, TRAFFIC_NOMINAL);
+    traffic_ctrl(32'h003 << CTRL_CHAN_EN_LSB | CTRL_DISCARD_ERR);
+    traffic_command(CMD_ARM);
+    repeat (140) begin
+      frame = shortest_frame(0);
+      frames.push_back(frame);
+      traffic_send(frame);
+      frame = new_can_frame(1, frame.id, 1'b0, 1'b0, 1'b0, 4'd0);
+      control.push_back(frame);
+      traffic_send(frame);
+    end
+    frame = new_can_frame(0, 29'($urandom), 1'b0, 1'b1, 1'b1, 4'd15);
+    frame.error = ERROR_CRC;
+    traffic_send(frame);
+    wait_bus_idle();
+    wait_cycles(400);
+    traffic_command(CMD_TRIGGER);
+    traffic_trigger_time(label);
+    traffic_command(CMD_STOP);
+    traffic_wait_idle(label, 200.0);
+    traffic_port_quiet(500, 100.0);
+    board.check();
+    check_held_sent(label, frames, control, 2);
+  endtask
+
+  // The same with filter rejects: both Ethernet ports accept EtherType 0x0800 alone, and 60
+  // frames of 18 bytes fill their rings with 5-word records; then 3 frames of EtherType
+  // 0x86DD on port 0 are rejected. Both send the newest 47.
+  task automatic reject_in_full_ring();
+    string label = "reject in a full ring";
+    bus_frame frames[$];
+    bus_frame control[$];
+    bus_frame frame;
+    traffic_begin(label, 12'hC00, TRAFFIC_NOMINAL);
+    for (int channel = ETHERNET_0; channel <= ETHERNET_1; channel++) begin
+      traffic_filter(channel, 0, 30'h0800, 30'h3FFF_FFFF, 1'b1, channel == ETHERNET_1);
+    end
+    for (int channel = ETHERNET_0; channel <= ETHERNET_1; channel++) begin
+      for (int entry = 1; entry < 16; entry++) begin
+        traffic_filter(channel, entry, 30'h0, 30'h0, 1'b0, channel == ETHERNET_1 || entry > 1);
+      end
+    end
+    board.model.set_config(cycle_count, setting);
+    traffic_command(CMD_ARM);
+    repeat (60) begin
+      frame = new_ethernet_frame(ETHERNET_0, 18, 16'h0800);
+      frames.push_back(frame);
+      traffic_send(frame);
+      frame = new_ethernet_frame(ETHERNET_1, 18, 16'h0800);
+      control.push_back(frame);
+      traffic_send(frame);
+    end
+    repeat (3) begin
+      traffic_send(new_ethernet_frame(ETHERNET_0, 18, 16'h86DD));
+    end
+    wait_bus_idle();
+    wait_cycles(400);
+    traffic_command(CMD_TRIGGER);
+    traffic_trigger_time(label);
+    traffic_command(CMD_STOP);
+    traffic_wait_idle(label, 200.0);
+    traffic_port_quiet(500, 100.0);
+    board.check();
+    check_held_sent(label, frames, control, 5);
   endtask
 
   // Classic CAN frame whose CRC ends in 101111. The CRC delimiter then makes the fifth
@@ -1249,6 +1371,8 @@
   // bit rates off by the clock tolerance.
   task automatic test_bus_corners();
     real flexray_offsets[2] = '{-0.003, 0.003};
+    bus_frame invalid[$];
+    bus_frame valid[$];
     traffic_begin("bus_corners", 12'h3FF, TRAFFIC_NOMINAL);
     traffic_command(CMD_ARM);
     traffic_command(CMD_TRIGGER);
@@ -1266,6 +1390,9 @@
     for (int channel = 0; channel < CAN_CHANNELS; channel++) begin
       can_early_start[channel] = 1'b0;
     end
+
+    // flags in end of frame on every CAN channel
+    can_eof_flags(invalid, valid);
 
     // CAN 0 and 1 accept 0x100 to 0x10F in entry 0, the other 15 entries are invalid
     for (int channel = 0; channel < 2; channel++) begin
@@ -1304,4 +1431,84 @@
     traffic_wait_idle("bus_corners", 100.0);
     traffic_port_quiet(500, 100.0);
     board.check();
+    check_eof_records(invalid, valid);
   endtask
+
+  // a copy of a CAN frame, as its transmitter sends it again
+  function automatic bus_frame can_again(input bus_frame frame);
+    bus_frame copy = new_can_frame(frame.channel, frame.id, frame.ide, frame.fdf, frame.brs, frame.dlc);
+    copy.data = frame.data;
+    return copy;
+  endfunction
+
+  // On each CAN channel c: a classic frame with another node's error flag from EOF bit
+  // 1 + c % 6, and an FD frame with one from EOF bit 6 - c % 6, each flag 6 to 12 bits
+  // long, each frame followed by its retransmission; then a frame with an overload flag
+  // in EOF bit 7, which leaves it valid, and a frame after it. Over the eight channels
+  // each EOF bit from 1 to 6 ends a classic and an FD frame. Channels 4 to 7 start each
+  // next frame in the third bit of intermission.
+  task automatic can_eof_flags(output bus_frame invalid[$], output bus_frame valid[$]);
+    bus_frame frame;
+    for (int channel = 0; channel < CAN_CHANNELS; channel++) begin
+      can_early_start[channel] = channel >= 4;
+
+      // classic, then FD
+      for (int fd = 0; fd < 2; fd++) begin
+        frame = new_can_frame(channel, 29'($urandom), 1'(channel + fd), 1'(fd), 1'(channel / 2),
+                              4'(fd ? 9 + channel % 7 : 1 + channel));
+        frame.error = ERROR_EOF;
+        frame.eof_flag_bit = fd ? 6 - channel % 6 : 1 + channel % 6;
+        frame.eof_flag_length = fd ? 12 - channel % 7 : 6 + channel % 7;
+        invalid.push_back(frame);
+        traffic_send(frame);
+        frame = can_again(frame);
+        valid.push_back(frame);
+        traffic_send(frame);
+      end
+
+      // overload flag in EOF bit 7, then another frame
+      frame = new_can_frame(channel, 29'($urandom), 1'b0, 1'(channel), 1'b1, 4'd3);
+      frame.eof_flag_bit = 7;
+      frame.eof_flag_length = 6 + channel % 2;
+      valid.push_back(frame);
+      traffic_send(frame);
+      frame = new_can_frame(channel, 29'($urandom), 1'b1, 1'b0, 1'b0, 4'd2);
+      valid.push_back(frame);
+      traffic_send(frame);
+    end
+    wait_bus_idle();
+    for (int channel = 0; channel < CAN_CHANNELS; channel++) begin
+      can_early_start[channel] = 1'b0;
+    end
+  endtask
+
+  // A CAN frame invalidated in its end of frame leaves no record or one with the error
+  // flag; its retransmission, and a frame with an overload flag, leave one good record.
+  function automatic void check_eof_records(input bus_frame invalid[$], input bus_frame valid[$]);
+    int good = 0;
+    foreach (invalid[index]) begin
+      int record = board.record_of(invalid[index]);
+      if (record >= 0 && board.records[record].words[0][FLAG_ERROR] !== 1'b1) begin
+        string format = invalid[index].fdf ? "FD" : "classic";
+        check_fail($sformatf("EOF: channel %0d %s frame with an error flag from EOF bit %0d left record %0d without the error flag",
+                             invalid[index].channel, format, invalid[index].eof_flag_bit,
+                             board.records[record].index));
+      end
+    end
+    foreach (valid[index]) begin
+      int record = board.record_of(valid[index]);
+      string format = valid[index].fdf ? "FD" : "classic";
+      string overload = (valid[index].eof_flag_bit == 7) ? " with an overload flag in EOF bit 7" : "";
+      if (record < 0) begin
+        check_fail($sformatf("EOF: channel %0d %s frame%s left no record", valid[index].channel,
+                             format, overload));
+      end else if (board.records[record].words[0][FLAG_ERROR] !== 1'b0) begin
+        check_fail($sformatf("EOF: channel %0d %s frame%s left record %0d with the error flag",
+                             valid[index].channel, format, overload, board.records[record].index));
+      end else begin
+        good++;
+      end
+    end
+    note($sformatf("EOF: %0d frames invalidated in end of frame, %0d of %0d good frames recorded good",
+                   invalid.size(), good, valid.size()));
+  endfunction
