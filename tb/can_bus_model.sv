@@ -220,25 +220,25 @@ module can_bus_model #(
       return;
     end
 
-    // End of frame and intermission. A node with a frame waiting may start it in the
-    // third bit of intermission, which ISO 11898-1 makes every receiver accept as SOF.
-    eof_index = wire_level.size();
+    // End of frame and intermission. The frame is valid for the receivers after EOF bit
+    // 6. A node with a frame waiting may start it in the third bit of intermission, which
+    // ISO 11898-1 makes every receiver accept as SOF.
     if (frame.eof_flag_bit > 0) begin
       add_eof_flag(frame);
       return;
     end
-    repeat (can_early_start[CHANNEL] ? 9 : 10) add_wire(1'b1, NOMINAL);
+    repeat (6) add_wire(1'b1, NOMINAL);
+    eof_index = wire_level.size();
+    repeat (can_early_start[CHANNEL] ? 3 : 4) add_wire(1'b1, NOMINAL);
   endfunction
 
   // Another node's flag in end of frame: recessive EOF bits up to its first bit, its
   // dominant bits, then the 8 recessive bits of its delimiter and intermission. A flag in
   // EOF bits 1 to 6 is an error flag, and the frame ends where it starts; one in EOF bit 7
-  // is an overload flag, and the frame ends as a good one.
+  // is an overload flag, and the frame ends as a good one, after EOF bit 6.
   function automatic void add_eof_flag(bus_frame frame);
     repeat (frame.eof_flag_bit - 1) add_wire(1'b1, NOMINAL);
-    if (frame.eof_flag_bit <= 6) begin
-      eof_index = wire_level.size();
-    end
+    eof_index = wire_level.size();
     repeat (frame.eof_flag_length) add_wire(1'b0, NOMINAL);
     repeat (can_early_start[CHANNEL] ? 10 : 11) add_wire(1'b1, NOMINAL);
   endfunction

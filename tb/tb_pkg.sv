@@ -185,7 +185,7 @@ package tb_pkg;
     // Times filled by the bus model. wire_* is the first bit on the wire (CAN SOF,
     // FlexRay TSS, first preamble dibit), sof_* is the point the chip stamps (CAN SOF,
     // FlexRay end of TSS, end of the SFD) and eof_* the end of the frame as the chip
-    // sees it (CAN end of ACK delimiter or of the error flag, FlexRay end of FES,
+    // sees it (CAN end of EOF bit 6 or start of an error flag, FlexRay end of FES,
     // Ethernet crs_dv low). Cycles count clk rising edges since rst_n rose.
     int send_order;
     bit sent;

@@ -838,13 +838,13 @@
 
   // Both Ethernet ports at full load, a trigger on full rings, and frames arriving while
   // the drain copies back to back; every frame is checked word by word. At the trigger
-  // both ports carry 1,518-byte frames. Port 1's has written enough words to make its ring
-  // drop an older record, so it has room and is kept with the cut flag. Port 0's started
-  // 40 cycles before trig_in rose, when its ring held 252 words, so it finds no room and
-  // is dropped and counted.
+  // both ports carry 1,518-byte frames: port 1's well under way, port 0's started 40
+  // cycles before trig_in rose. Each ring kept room for a longest record beyond its commit
+  // pointer, so both frames have room and are kept with the cut flag.
   task automatic test_ethernet_drain();
     bus_frame kept_frame = new_ethernet_frame(ETHERNET_1, 1518, 16'h0800);
-    bus_frame dropped_frame = new_ethernet_frame(ETHERNET_0, 1518, 16'h86DD);
+    bus_frame late_frame = new_ethernet_frame(ETHERNET_0, 1518, 16'h86DD);
+    bus_frame open_frames[2];
     longint rise;
     int index;
     traffic_begin("ethernet_drain", 12'hC00, TRAFFIC_NOMINAL);
@@ -859,11 +859,11 @@
     traffic_send(kept_frame);
     wait_frame_started(kept_frame);
     wait_cycles(700);
-    traffic_send(dropped_frame);
-    wait_frame_started(dropped_frame);
+    traffic_send(late_frame);
+    wait_frame_started(late_frame);
 
     // trigger on full rings from trig_in
-    while (cycle_count < dropped_frame.sof_cycle + 40) begin
+    while (cycle_count < late_frame.sof_cycle + 40) begin
       next_cycle();
     end
     pulse_trig_in(rise);
@@ -878,16 +878,17 @@
     board.check();
 
     // the two 1,518-byte frames
-    index = board.record_of(kept_frame);
-    if (index < 0) begin
-      check_fail("ethernet_drain: the 1,518-byte frame open with room at the trigger is missing");
-    end else if (board.records[index].words[0][FLAG_CUT] !== 1'b1 ||
-                 board.records[index].words[0][59:52] !== 8'd128) begin
-      check_fail($sformatf("ethernet_drain: record %0d of the open 1,518-byte frame has word 0 0x%h",
-                           board.records[index].index, board.records[index].words[0]));
-    end
-    if (board.record_of(dropped_frame) >= 0) begin
-      check_fail("ethernet_drain: a frame that started on a full ring just before the trigger was kept");
+    open_frames = '{kept_frame, late_frame};
+    foreach (open_frames[frame]) begin
+      index = board.record_of(open_frames[frame]);
+      if (index < 0) begin
+        check_fail($sformatf("ethernet_drain: the 1,518-byte frame of channel %0d open at the trigger is missing",
+                             open_frames[frame].channel));
+      end else if (board.records[index].words[0][FLAG_CUT] !== 1'b1 ||
+                   board.records[index].words[0][59:52] !== 8'd128) begin
+        check_fail($sformatf("ethernet_drain: record %0d of the open 1,518-byte frame has word 0 0x%h",
+                             board.records[index].index, board.records[index].words[0]));
+      end
     end
   endtask
 
