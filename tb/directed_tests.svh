@@ -32,6 +32,7 @@
       "reset": test_reset();
       "bist": test_bist();
       "spi": test_spi();
+      "flexray_tss": test_flexray_tss();
       default: found = 1'b0;
     endcase
   endtask
@@ -824,6 +825,95 @@
                   (macro == 7 + ram) ? 32'(address) : 32'h0);
     end
     port_b_fault_macro = -1;
+  // FlexRay TSS lengths on a triggered capture, on channels A and B. A star or coupler
+  // truncates the TSS, so a receiver takes a low of 1 bit to gdTSSTransmitter + 1 bits
+  // (16 at most). Each frame with a TSS of 1 to 16 bits gives one good record; a frame
+  // with a TSS of 17 bits or more gives none. A frame with the bench's TSS follows each,
+  // and gives one good record.
+  task automatic test_flexray_tss();
+    int taken[] = '{1, 2, 3, 4, 8, 15, 16};
+    int refused[] = '{17, 18, 24};
+    int tss_list[$];
+    bus_frame frames[$];
+    string labels[$];
+    bit expected[$];
+    capture_record records[$];
+    bus_frame frame;
+    int count;
+    int record_index;
+
+    note("FlexRay TSS of 1 to 16 bits taken, 17 bits and more refused, on channels A and B");
+    chip_reset(RESET_MIN_NS);
+    capture_setup(12'h300);
+    captured.delete();
+    command(CMD_ARM);
+    expect_state(STATE_ARMED, 20.0, "FlexRay TSS");
+    command(CMD_TRIGGER);
+    expect_state(STATE_TRIGGERED, 20.0, "FlexRay TSS");
+
+    // each TSS length, then a frame with the bench's TSS; identifiers 0x100 + length and
+    // 0x200 + length tell the frames apart
+    foreach (taken[index]) begin
+      tss_list.push_back(taken[index]);
+    end
+    foreach (refused[index]) begin
+      tss_list.push_back(refused[index]);
+    end
+    for (int channel = FLEXRAY_A; channel <= FLEXRAY_B; channel++) begin
+      foreach (tss_list[index]) begin
+        frame = new_flexray_frame(channel, 11'(12'h100 + tss_list[index]), 6'(index), 1);
+        frame.tss_bits = tss_list[index];
+        frames.push_back(frame);
+        labels.push_back($sformatf("FlexRay %s, %0d-bit TSS", (channel == FLEXRAY_A) ? "A" : "B",
+                                   tss_list[index]));
+        expected.push_back(tss_list[index] <= 16);
+        send_frame(frame);
+        frame = new_flexray_frame(channel, 11'(12'h200 + tss_list[index]), 6'(index), 1);
+        frames.push_back(frame);
+        labels.push_back($sformatf("FlexRay %s, %0d-bit TSS after a %0d-bit TSS",
+                                   (channel == FLEXRAY_A) ? "A" : "B", flexray_tss_bits,
+                                   tss_list[index]));
+        expected.push_back(1'b1);
+        send_frame(frame);
+      end
+    end
+    wait_bus_idle();
+    wait_cycles(100);
+
+    // one good record for each frame that is taken, none for a refused one, in order on
+    // each channel
+    count = 0;
+    foreach (expected[index]) begin
+      count += expected[index];
+    end
+    collect_records(count, 40.0, records, "FlexRay TSS");
+    for (int channel = FLEXRAY_A; channel <= FLEXRAY_B; channel++) begin
+      int previous = -1;
+      foreach (frames[index]) begin
+        if (frames[index].channel == channel) begin
+          count = 0;
+          foreach (records[candidate]) begin
+            if (records[candidate].words[0][51:48] == channel
+                && records[candidate].words[1][29:0] == frames[index].identifier()) begin
+              count++;
+              record_index = candidate;
+            end
+          end
+          if (count != int'(expected[index])) begin
+            check_fail($sformatf("%s: %0d records, expected %0d", labels[index], count,
+                                 expected[index]));
+          end else if (count == 1) begin
+            check_record(records[record_index], frames[index], labels[index]);
+            if (record_index < previous) begin
+              check_fail($sformatf("%s: record out of order", labels[index]));
+            end
+            previous = record_index;
+          end
+        end
+      end
+    end
+    command(CMD_STOP);
+    expect_state(STATE_IDLE, 50.0, "FlexRay TSS");
   endtask
 
   // SPI run: first transfers after each reset, early and late select release, cut-short

@@ -82,7 +82,7 @@ module flexray_bus_model #(
     add_bits(frame_bits, 40'(frame_crc), 24);
 
     // transmission start sequence and frame start sequence
-    repeat (flexray_tss_bits) wire_level.push_back(1'b0);
+    repeat ((frame.tss_bits > 0) ? frame.tss_bits : flexray_tss_bits) wire_level.push_back(1'b0);
     sof_index = wire_level.size();
     wire_level.push_back(1'b1);
 

@@ -182,6 +182,9 @@ package tb_pkg;
     bit startup;
     bit preamble;
 
+    // FlexRay TSS length in bits; 0 takes flexray_tss_bits
+    int tss_bits;
+
     // Times filled by the bus model. wire_* is the first bit on the wire (CAN SOF,
     // FlexRay TSS, first preamble dibit), sof_* is the point the chip stamps (CAN SOF,
     // FlexRay end of TSS, end of the SFD) and eof_* the end of the frame as the chip

@@ -1369,11 +1369,13 @@
   // Bus corner cases on a triggered capture: CAN frames whose CRC ends in recessive bits,
   // each followed by a frame in the third bit of intermission; on CAN 0 and 1 a frame
   // after a rejected or an accepted one whose verdict comes after its end; FlexRay at
-  // bit rates off by the clock tolerance.
+  // bit rates off by the clock tolerance. The FlexRay TSS lengths of test_flexray_tss come
+  // first, on a capture of their own.
   task automatic test_bus_corners();
     real flexray_offsets[2] = '{-0.003, 0.003};
     bus_frame invalid[$];
     bus_frame valid[$];
+    test_flexray_tss();
     traffic_begin("bus_corners", 12'h3FF, TRAFFIC_NOMINAL);
     traffic_command(CMD_ARM);
     traffic_command(CMD_TRIGGER);
