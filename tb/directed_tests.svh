@@ -825,6 +825,8 @@
                   (macro == 7 + ram) ? 32'(address) : 32'h0);
     end
     port_b_fault_macro = -1;
+  endtask
+
   // FlexRay TSS lengths on a triggered capture, on channels A and B. A star or coupler
   // truncates the TSS, so a receiver takes a low of 1 bit to gdTSSTransmitter + 1 bits
   // (16 at most). Each frame with a TSS of 1 to 16 bits gives one good record; a frame
