@@ -98,7 +98,12 @@ module bist_final_tb;
     .read         (dut.\u_filter_ram/u_macro .A_BIST_REN),
     .addr         ({1'b0, dut.\u_filter_ram/u_macro .A_BIST_ADDR}),
     .data_solid   ((&dut.\u_filter_ram/u_macro .A_BIST_DIN) | ~(|dut.\u_filter_ram/u_macro .A_BIST_DIN)),
-    .port_b_active(1'b0)
+    .b_functional (1'b0),
+    .b_mode       (1'b0),
+    .b_enable     (1'b0),
+    .b_write      (1'b0),
+    .b_read       (1'b0),
+    .b_addr       (9'd0)
   );
 
   bist_port_monitor u_monitor_1 (
@@ -110,7 +115,12 @@ module bist_final_tb;
     .read         (dut.\u_ring_ram_0/u_macro .A_BIST_REN),
     .addr         (dut.\u_ring_ram_0/u_macro .A_BIST_ADDR),
     .data_solid   ((&dut.\u_ring_ram_0/u_macro .A_BIST_DIN) | ~(|dut.\u_ring_ram_0/u_macro .A_BIST_DIN)),
-    .port_b_active(1'b0)
+    .b_functional (1'b0),
+    .b_mode       (1'b0),
+    .b_enable     (1'b0),
+    .b_write      (1'b0),
+    .b_read       (1'b0),
+    .b_addr       (9'd0)
   );
 
   bist_port_monitor u_monitor_2 (
@@ -122,7 +132,12 @@ module bist_final_tb;
     .read         (dut.\u_ring_ram_1/u_macro .A_BIST_REN),
     .addr         (dut.\u_ring_ram_1/u_macro .A_BIST_ADDR),
     .data_solid   ((&dut.\u_ring_ram_1/u_macro .A_BIST_DIN) | ~(|dut.\u_ring_ram_1/u_macro .A_BIST_DIN)),
-    .port_b_active(1'b0)
+    .b_functional (1'b0),
+    .b_mode       (1'b0),
+    .b_enable     (1'b0),
+    .b_write      (1'b0),
+    .b_read       (1'b0),
+    .b_addr       (9'd0)
   );
 
   bist_port_monitor u_monitor_3 (
@@ -134,7 +149,12 @@ module bist_final_tb;
     .read         (dut.\u_ring_ram_2/u_macro .A_BIST_REN),
     .addr         (dut.\u_ring_ram_2/u_macro .A_BIST_ADDR),
     .data_solid   ((&dut.\u_ring_ram_2/u_macro .A_BIST_DIN) | ~(|dut.\u_ring_ram_2/u_macro .A_BIST_DIN)),
-    .port_b_active(1'b0)
+    .b_functional (1'b0),
+    .b_mode       (1'b0),
+    .b_enable     (1'b0),
+    .b_write      (1'b0),
+    .b_read       (1'b0),
+    .b_addr       (9'd0)
   );
 
   bist_port_monitor u_monitor_4 (
@@ -146,7 +166,12 @@ module bist_final_tb;
     .read         (dut.\u_ring_ram_3/u_macro .A_BIST_REN),
     .addr         (dut.\u_ring_ram_3/u_macro .A_BIST_ADDR),
     .data_solid   ((&dut.\u_ring_ram_3/u_macro .A_BIST_DIN) | ~(|dut.\u_ring_ram_3/u_macro .A_BIST_DIN)),
-    .port_b_active(1'b0)
+    .b_functional (1'b0),
+    .b_mode       (1'b0),
+    .b_enable     (1'b0),
+    .b_write      (1'b0),
+    .b_read       (1'b0),
+    .b_addr       (9'd0)
   );
 
   bist_port_monitor u_monitor_5 (
@@ -158,7 +183,12 @@ module bist_final_tb;
     .read         (dut.\u_ring_ram_4/u_macro .A_BIST_REN),
     .addr         (dut.\u_ring_ram_4/u_macro .A_BIST_ADDR),
     .data_solid   ((&dut.\u_ring_ram_4/u_macro .A_BIST_DIN) | ~(|dut.\u_ring_ram_4/u_macro .A_BIST_DIN)),
-    .port_b_active(1'b0)
+    .b_functional (1'b0),
+    .b_mode       (1'b0),
+    .b_enable     (1'b0),
+    .b_write      (1'b0),
+    .b_read       (1'b0),
+    .b_addr       (9'd0)
   );
 
   bist_port_monitor u_monitor_6 (
@@ -170,7 +200,12 @@ module bist_final_tb;
     .read         (dut.\u_ring_ram_5/u_macro .A_BIST_REN),
     .addr         (dut.\u_ring_ram_5/u_macro .A_BIST_ADDR),
     .data_solid   ((&dut.\u_ring_ram_5/u_macro .A_BIST_DIN) | ~(|dut.\u_ring_ram_5/u_macro .A_BIST_DIN)),
-    .port_b_active(1'b0)
+    .b_functional (1'b0),
+    .b_mode       (1'b0),
+    .b_enable     (1'b0),
+    .b_write      (1'b0),
+    .b_read       (1'b0),
+    .b_addr       (9'd0)
   );
 
   bist_port_monitor u_monitor_7 (
@@ -182,7 +217,12 @@ module bist_final_tb;
     .read         (dut.\u_capture_ram_0/u_macro .A_BIST_REN),
     .addr         (dut.\u_capture_ram_0/u_macro .A_BIST_ADDR),
     .data_solid   ((&dut.\u_capture_ram_0/u_macro .A_BIST_DIN) | ~(|dut.\u_capture_ram_0/u_macro .A_BIST_DIN)),
-    .port_b_active(dut.\u_capture_ram_0/u_macro .B_MEN | dut.\u_capture_ram_0/u_macro .B_BIST_EN)
+    .b_functional (dut.\u_capture_ram_0/u_macro .B_MEN),
+    .b_mode       (dut.\u_capture_ram_0/u_macro .B_BIST_EN),
+    .b_enable     (dut.\u_capture_ram_0/u_macro .B_BIST_MEN),
+    .b_write      (dut.\u_capture_ram_0/u_macro .B_BIST_WEN),
+    .b_read       (dut.\u_capture_ram_0/u_macro .B_BIST_REN),
+    .b_addr       (dut.\u_capture_ram_0/u_macro .B_BIST_ADDR)
   );
 
   bist_port_monitor u_monitor_8 (
@@ -194,7 +234,12 @@ module bist_final_tb;
     .read         (dut.\u_capture_ram_1/u_macro .A_BIST_REN),
     .addr         (dut.\u_capture_ram_1/u_macro .A_BIST_ADDR),
     .data_solid   ((&dut.\u_capture_ram_1/u_macro .A_BIST_DIN) | ~(|dut.\u_capture_ram_1/u_macro .A_BIST_DIN)),
-    .port_b_active(dut.\u_capture_ram_1/u_macro .B_MEN | dut.\u_capture_ram_1/u_macro .B_BIST_EN)
+    .b_functional (dut.\u_capture_ram_1/u_macro .B_MEN),
+    .b_mode       (dut.\u_capture_ram_1/u_macro .B_BIST_EN),
+    .b_enable     (dut.\u_capture_ram_1/u_macro .B_BIST_MEN),
+    .b_write      (dut.\u_capture_ram_1/u_macro .B_BIST_WEN),
+    .b_read       (dut.\u_capture_ram_1/u_macro .B_BIST_REN),
+    .b_addr       (dut.\u_capture_ram_1/u_macro .B_BIST_ADDR)
   );
 
   // clocks
@@ -261,17 +306,20 @@ module bist_final_tb;
     end
   endtask
 
-  // compare one macro's port activity with a whole March C- run
+  // compare one macro's port activity with a whole March C- run; port B of a capture RAM
+  // reads every address with port A's reads and never writes
   task check_ports(input integer index, input integer mode_cycles, input integer writes, input integer reads,
                    input integer written, input integer read_back, input integer mixed, input integer unknown,
-                   input integer out_of_range, input integer port_b);
+                   input integer out_of_range, input integer b_functional, input integer b_mode_cycles,
+                   input integer b_writes, input integer b_reads, input integer b_read_back, input integer b_apart);
     integer expected;
     begin
       expected = MARCH_PASSES * words[index];
       $write("bist_final: %0s ports: %0d cycles in BIST mode, %0d writes, %0d reads, %0d of %0d words written and read back",
              macro_name[index], mode_cycles, writes, reads, (written < read_back) ? written : read_back, words[index]);
       if (index >= 7) begin
-        $write(", port B %0d accesses", port_b);
+        $write(", port B %0d cycles in BIST mode, %0d reads, %0d of %0d words read back, %0d functional accesses",
+               b_mode_cycles, b_reads, b_read_back, words[index], b_functional);
       end
       $display("");
       check("cycles in BIST mode differ from 5124", mode_cycles == BIST_CYCLES);
@@ -282,7 +330,16 @@ module bist_final_tb;
       check("a BIST write was not a solid background", mixed == 0);
       check("unknown BIST control at a macro pin", unknown == 0);
       check("BIST address beyond the macro", out_of_range == 0);
-      check("port B accessed during the run", port_b == 0);
+      check("port B functional access during the run", b_functional == 0);
+      if (index >= 7) begin
+        check("port B cycles in BIST mode differ from 5124", b_mode_cycles == BIST_CYCLES);
+        check("port B read count differs from March C-", b_reads == expected);
+        check("not every word was read back on port B", b_read_back == words[index]);
+        check("a BIST write on port B", b_writes == 0);
+        check("a port B read apart from port A's", b_apart == 0);
+      end else begin
+        check("BIST activity on port B of a one-port macro", b_mode_cycles + b_writes + b_reads == 0);
+      end
     end
   endtask
 
@@ -377,31 +434,40 @@ module bist_final_tb;
     // port activity of every macro
     check_ports(0, u_monitor_0.mode_cycles, u_monitor_0.writes, u_monitor_0.reads, u_monitor_0.words_written(),
                 u_monitor_0.words_read(), u_monitor_0.mixed_writes, u_monitor_0.unknowns, u_monitor_0.out_of_range,
-                u_monitor_0.port_b_cycles);
+                u_monitor_0.b_functional_cycles, u_monitor_0.b_mode_cycles, u_monitor_0.b_writes, u_monitor_0.b_reads,
+                u_monitor_0.words_read_b(), u_monitor_0.b_apart);
     check_ports(1, u_monitor_1.mode_cycles, u_monitor_1.writes, u_monitor_1.reads, u_monitor_1.words_written(),
                 u_monitor_1.words_read(), u_monitor_1.mixed_writes, u_monitor_1.unknowns, u_monitor_1.out_of_range,
-                u_monitor_1.port_b_cycles);
+                u_monitor_1.b_functional_cycles, u_monitor_1.b_mode_cycles, u_monitor_1.b_writes, u_monitor_1.b_reads,
+                u_monitor_1.words_read_b(), u_monitor_1.b_apart);
     check_ports(2, u_monitor_2.mode_cycles, u_monitor_2.writes, u_monitor_2.reads, u_monitor_2.words_written(),
                 u_monitor_2.words_read(), u_monitor_2.mixed_writes, u_monitor_2.unknowns, u_monitor_2.out_of_range,
-                u_monitor_2.port_b_cycles);
+                u_monitor_2.b_functional_cycles, u_monitor_2.b_mode_cycles, u_monitor_2.b_writes, u_monitor_2.b_reads,
+                u_monitor_2.words_read_b(), u_monitor_2.b_apart);
     check_ports(3, u_monitor_3.mode_cycles, u_monitor_3.writes, u_monitor_3.reads, u_monitor_3.words_written(),
                 u_monitor_3.words_read(), u_monitor_3.mixed_writes, u_monitor_3.unknowns, u_monitor_3.out_of_range,
-                u_monitor_3.port_b_cycles);
+                u_monitor_3.b_functional_cycles, u_monitor_3.b_mode_cycles, u_monitor_3.b_writes, u_monitor_3.b_reads,
+                u_monitor_3.words_read_b(), u_monitor_3.b_apart);
     check_ports(4, u_monitor_4.mode_cycles, u_monitor_4.writes, u_monitor_4.reads, u_monitor_4.words_written(),
                 u_monitor_4.words_read(), u_monitor_4.mixed_writes, u_monitor_4.unknowns, u_monitor_4.out_of_range,
-                u_monitor_4.port_b_cycles);
+                u_monitor_4.b_functional_cycles, u_monitor_4.b_mode_cycles, u_monitor_4.b_writes, u_monitor_4.b_reads,
+                u_monitor_4.words_read_b(), u_monitor_4.b_apart);
     check_ports(5, u_monitor_5.mode_cycles, u_monitor_5.writes, u_monitor_5.reads, u_monitor_5.words_written(),
                 u_monitor_5.words_read(), u_monitor_5.mixed_writes, u_monitor_5.unknowns, u_monitor_5.out_of_range,
-                u_monitor_5.port_b_cycles);
+                u_monitor_5.b_functional_cycles, u_monitor_5.b_mode_cycles, u_monitor_5.b_writes, u_monitor_5.b_reads,
+                u_monitor_5.words_read_b(), u_monitor_5.b_apart);
     check_ports(6, u_monitor_6.mode_cycles, u_monitor_6.writes, u_monitor_6.reads, u_monitor_6.words_written(),
                 u_monitor_6.words_read(), u_monitor_6.mixed_writes, u_monitor_6.unknowns, u_monitor_6.out_of_range,
-                u_monitor_6.port_b_cycles);
+                u_monitor_6.b_functional_cycles, u_monitor_6.b_mode_cycles, u_monitor_6.b_writes, u_monitor_6.b_reads,
+                u_monitor_6.words_read_b(), u_monitor_6.b_apart);
     check_ports(7, u_monitor_7.mode_cycles, u_monitor_7.writes, u_monitor_7.reads, u_monitor_7.words_written(),
                 u_monitor_7.words_read(), u_monitor_7.mixed_writes, u_monitor_7.unknowns, u_monitor_7.out_of_range,
-                u_monitor_7.port_b_cycles);
+                u_monitor_7.b_functional_cycles, u_monitor_7.b_mode_cycles, u_monitor_7.b_writes, u_monitor_7.b_reads,
+                u_monitor_7.words_read_b(), u_monitor_7.b_apart);
     check_ports(8, u_monitor_8.mode_cycles, u_monitor_8.writes, u_monitor_8.reads, u_monitor_8.words_written(),
                 u_monitor_8.words_read(), u_monitor_8.mixed_writes, u_monitor_8.unknowns, u_monitor_8.out_of_range,
-                u_monitor_8.port_b_cycles);
+                u_monitor_8.b_functional_cycles, u_monitor_8.b_mode_cycles, u_monitor_8.b_writes, u_monitor_8.b_reads,
+                u_monitor_8.words_read_b(), u_monitor_8.b_apart);
 
     // verdict
     $display("bist_final: %0d of %0d macros pass, %0d bench errors", NUM_MACROS - failed_macros, NUM_MACROS, errors);

@@ -13,7 +13,13 @@ module bist_port_monitor #(
   input wire       read,
   input wire [8:0] addr,
   input wire       data_solid,
-  input wire       port_b_active
+  // port B of a two-port macro, tied to 0 on a single-port one
+  input wire       b_functional,
+  input wire       b_mode,
+  input wire       b_enable,
+  input wire       b_write,
+  input wire       b_read,
+  input wire [8:0] b_addr
 );
 
   integer     mode_cycles;
@@ -22,9 +28,14 @@ module bist_port_monitor #(
   integer     mixed_writes;
   integer     unknowns;
   integer     out_of_range;
-  integer     port_b_cycles;
+  integer     b_functional_cycles;
+  integer     b_mode_cycles;
+  integer     b_writes;
+  integer     b_reads;
+  integer     b_apart;
   reg [511:0] written;
   reg [511:0] read_back;
+  reg [511:0] b_read_back;
 
   initial begin
     mode_cycles = 0;
@@ -33,16 +44,44 @@ module bist_port_monitor #(
     mixed_writes = 0;
     unknowns = 0;
     out_of_range = 0;
-    port_b_cycles = 0;
+    b_functional_cycles = 0;
+    b_mode_cycles = 0;
+    b_writes = 0;
+    b_reads = 0;
+    b_apart = 0;
     written = 512'd0;
     read_back = 512'd0;
+    b_read_back = 512'd0;
   end
 
   // count what the macro takes at each clock edge
   always @(posedge clk) begin
     if (counting) begin
-      if (port_b_active !== 1'b0) begin
-        port_b_cycles = port_b_cycles + 1;
+      if (b_functional !== 1'b0) begin
+        b_functional_cycles = b_functional_cycles + 1;
+      end
+      if (b_mode !== 1'b0 && b_mode !== 1'b1) begin
+        unknowns = unknowns + 1;
+      end else if (b_mode) begin
+        b_mode_cycles = b_mode_cycles + 1;
+        if (^{b_enable, b_write, b_read} === 1'bx) begin
+          unknowns = unknowns + 1;
+        end else if (b_enable && b_write) begin
+          b_writes = b_writes + 1;
+        end else if (b_enable && b_read) begin
+          // a port B read must come with a port A read of the same address
+          if (^b_addr === 1'bx) begin
+            unknowns = unknowns + 1;
+          end else if (b_addr >= WORDS) begin
+            out_of_range = out_of_range + 1;
+          end else begin
+            b_reads = b_reads + 1;
+            b_read_back[b_addr] = 1'b1;
+            if (bist_mode !== 1'b1 || enable !== 1'b1 || write !== 1'b0 || read !== 1'b1 || addr !== b_addr) begin
+              b_apart = b_apart + 1;
+            end
+          end
+        end
       end
       if (bist_mode !== 1'b0 && bist_mode !== 1'b1) begin
         unknowns = unknowns + 1;
@@ -86,6 +125,16 @@ module bist_port_monitor #(
       words_read = 0;
       for (index = 0; index < 512; index = index + 1) begin
         words_read = words_read + read_back[index];
+      end
+    end
+  endfunction
+
+  function integer words_read_b;
+    integer index;
+    begin
+      words_read_b = 0;
+      for (index = 0; index < 512; index = index + 1) begin
+        words_read_b = words_read_b + b_read_back[index];
       end
     end
   endfunction
