@@ -530,7 +530,8 @@ Where several requests meet:
 Memory test
 -----------
 
-``CMD.BIST_START`` runs March C- on all nine memories at once. It is accepted only in IDLE
+``CMD.BIST_START`` runs March C- on all nine memories at once, and on the capture RAMs
+reads port B too with every read of port A. It is accepted only in IDLE
 with ``CTRL.CAP_RESET`` = 1. ``STATUS.BIST_BUSY`` is high while it runs (5,124
 cycles), then ``STATUS.BIST_DONE`` is set, ``STATUS.BIST_FAIL`` and ``BIST_FAIL`` give the
 result, and ``BIST_ADDRn`` the first failing address of each memory. The filter table is

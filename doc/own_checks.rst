@@ -41,8 +41,11 @@ Checks
      - Starts the memory BIST over SPI on the final netlist with the kit's cell, pad and SRAM
        models, reads ``BIST_FAIL`` and the failing addresses, and checks at each macro's
        pins that the run took 5,124 cycles in BIST mode and gave every word its writes and
-       reads. Fails on a failing macro, on counts short of the run, or on a missing netlist
-       (the record of run 021 gives the planted fault that it was seen to fail on).
+       reads, and on port B of each capture RAM a read of every word with each port A read.
+       Fails on a failing macro, on counts short of the run, or on a missing netlist (the
+       record of run 021 gives the planted fault that it was seen to fail on).
+       ``BIST_FAULT`` plants a stuck cell, or a stuck port B read data or address bit of a
+       capture RAM.
      - Final netlist
    * - ``clock-slew``, ``clock_slew.sh``
      - Reads the rising and falling slew at every pin of every clock tree in each mode at

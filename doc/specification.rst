@@ -207,8 +207,9 @@ and read data is used two cycles after the request.
 A BIST run is accepted only while capture is idle and the capture reset is held, so no
 functional access can meet it. After a run the ring and capture pointers are reset and
 the filter table is marked invalid, so every frame is rejected until you write the table
-again. BIST runs on port A of the two-port macros; port B's read path is not covered by
-BIST and is exercised by every capture.
+again. On the two-port macros BIST writes and reads on port A and reads each address on
+port B in the same cycle as each port A read; a failure on either port sets the macro's
+``BIST_FAIL`` bit and ``BIST_ADDRn``.
 
 Clocks
 ------

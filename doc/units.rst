@@ -190,7 +190,8 @@ Ring RAM ports
 higher channel. ``capture_buffer`` drives both ``sram_capture`` instances as one 64-bit
 FIFO, low half in ``u_capture_ram[0]``. ``stamp_filter`` drives ``sram_filter`` and serves
 the host's filter reads and writes from ``reg_file`` between searches. ``mbist`` drives
-the BIST ports of all nine wrappers and reads their registered outputs.
+the BIST ports of all nine wrappers and reads their registered outputs, both ports' of each
+capture RAM.
 
 Capture port clocking
 ---------------------
