@@ -63,8 +63,8 @@ review and R12 to R16 from a second one. Run names are those of the testbench
        about 585 cycles while each port delivers about 8 words, so frames are corrupted.
      - medium
      - A channel's write wins once its two-word buffer is full, ahead of copies.
-     - ``ethernet_drain`` (a 1,518-byte frame dropped for want of room and counted, the
-       other port's kept cut)
+     - ``ethernet_drain`` (both ports' 1,518-byte frames open at the trigger kept cut, and
+       frames dropped for want of room during a drain and counted)
    * - R7
      - The RMII software reset cleared only the write side, so the read side saw stale
        entries and the write side a full FIFO.

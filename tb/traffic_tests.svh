@@ -777,11 +777,13 @@
     end
   endtask
 
-  // Check that the records held at the trigger fill a CAN ring whose tail holds 2-word
-  // records. The ring moves its tail only to keep room for a longest record, one record
-  // at a time, so the committed words stay within three of the ring size less that room:
-  // one word of odd fill and the two that a tail move frees before its commit.
-  function automatic void check_ring_full(input int channel, input longint trigger_cycle);
+  // Check the words of the records that a CAN ring holds at the trigger, with 2-word
+  // records at its tail. After each commit the ring moves its tail past those records
+  // until a longest record fits, which leaves 237 or 238 words. A last record whose tail
+  // move the trigger cuts short, or that commits after the trigger, adds its 2 words.
+  // Gives the words held.
+  function automatic int check_ring_full(input int channel, input longint trigger_cycle);
+    int kept = gomti_model::RING_WORDS - gomti_model::LARGEST_RECORD;
     int words = 0;
     foreach (board.records[index]) begin
       gomti_model::model_frame frame = board.record_frame[index];
@@ -789,22 +791,25 @@
         words += board.records[index].words.size();
       end
     end
-    if (words < gomti_model::RING_WORDS - gomti_model::LARGEST_RECORD - 3) begin
-      check_fail($sformatf("full ring: channel %0d held %0d words at the trigger", channel, words));
+    if (words < kept - 1 || words > kept + 2) begin
+      check_fail($sformatf("full ring: channel %0d held %0d words at the trigger, expected %0d to %0d",
+                           channel, words, kept - 1, kept + 2));
     end else begin
       note($sformatf("full ring: channel %0d held %0d words at the trigger", channel, words));
     end
+    return words;
   endfunction
 
   // Every CAN and Ethernet ring full and overwriting at the trigger, with records of mixed
   // sizes, so the first copies must hold the newest records intact and the capture FIFO
   // fills during the drain. The eight CAN channels send the same frames a cycle apart and
   // end with 2-word records, so each commit moves the tail, and trig_in rises at eight
-  // successive phases of those tail moves. The FlexRay rings need 150,000 cycles to wrap;
-  // the workload run covers them.
+  // successive phases of the last commit and its tail move. The FlexRay rings need 150,000
+  // cycles to wrap; the workload run covers them.
   task automatic test_full_rings();
     bus_frame lead;
     longint rise;
+    int words;
     traffic_begin("full_rings", 12'hCFF, TRAFFIC_NOMINAL);
     traffic_ctrl(32'hCFF << CTRL_CHAN_EN_LSB | CTRL_TRIG_PIN_EN);
     traffic_command(CMD_ARM);
@@ -832,7 +837,14 @@
     traffic_port_quiet(1000, 1000.0);
     board.check();
     for (int channel = 0; channel < CAN_CHANNELS; channel++) begin
-      check_ring_full(channel, rise);
+      words = check_ring_full(channel, rise);
+
+      // Channel 0 has committed its last record when fifo_mode rises, and the tail read
+      // that follows is in flight, so the read is abandoned and that record frees none.
+      if (channel == 0 && words <= gomti_model::RING_WORDS - gomti_model::LARGEST_RECORD) begin
+        check_fail($sformatf("ring_trigger_during_overwrite: channel 0 held %0d words; the trigger missed its last commit, or the tail read in flight freed a record",
+                             words));
+      end
     end
   endtask
 
@@ -840,7 +852,8 @@
   // the drain copies back to back; every frame is checked word by word. At the trigger
   // both ports carry 1,518-byte frames: port 1's well under way, port 0's started 40
   // cycles before trig_in rose. Each ring kept room for a longest record beyond its commit
-  // pointer, so both frames have room and are kept with the cut flag.
+  // pointer, so both frames have room and are kept with the cut flag. Then a ring that
+  // fills after the trigger drops frames and counts them.
   task automatic test_ethernet_drain();
     bus_frame kept_frame = new_ethernet_frame(ETHERNET_1, 1518, 16'h0800);
     bus_frame late_frame = new_ethernet_frame(ETHERNET_0, 1518, 16'h86DD);
@@ -889,6 +902,91 @@
         check_fail($sformatf("ethernet_drain: record %0d of the open 1,518-byte frame has word 0 0x%h",
                              board.records[index].index, board.records[index].words[0]));
       end
+    end
+
+    ring_full_fifo_drop();
+  endtask
+
+  // FIFO mode drops. The eight CAN rings and Ethernet port 1 take older records first,
+  // more than the capture FIFO holds, and port 0 fills its ring with 13 records of 18
+  // words (234 words). After the trigger port 0 sends 64-byte frames back to back. The
+  // first is admitted and leaves the ring without room for a longest record, and port 0's
+  // records leave last, so the frames that start before its oldest record has been copied
+  // are dropped at their start. Each must leave no record, and the channel's next record
+  // must carry the drop flag and the number dropped since its last record.
+  task automatic ring_full_fifo_drop();
+    string label = "ring_full_fifo_drop";
+    bus_frame frame;
+    bus_frame after[$];
+    longint rise;
+    int index;
+    int dropped = 0;
+    int total = 0;
+    int largest = 0;
+    traffic_begin(label, 12'hCFF, TRAFFIC_NOMINAL);
+    traffic_ctrl(32'hCFF << CTRL_CHAN_EN_LSB | CTRL_TRIG_PIN_EN);
+    traffic_command(CMD_ARM);
+
+    // older records: 48 2-word records on each CAN ring, port 1's ring full of 18-word ones
+    feed_start(12'h0FF, SHAPE_FULL_RATE);
+    feed_start(12'h800, SHAPE_LONG);
+    wait_frames(0, 48);
+    feed_stop();
+
+    // port 0's ring holds 234 words, short of the 238 at which it stops admitting frames
+    repeat (13) begin
+      frame = new_ethernet_frame(ETHERNET_0, 128, 16'($urandom));
+      traffic_send(frame);
+    end
+    wait_frame_sent(frame);
+    wait_cycles(200);
+    pulse_trig_in(rise);
+    void'(board.model.add_event(gomti_model::EVENT_TRIGGER_PIN, rise, rise + 1));
+    traffic_trigger_time(label);
+
+    // shortest frames on port 0 through the drain
+    feed_start(12'h400, SHAPE_SHORTEST);
+    wait_cycles(12000);
+    feed_stop();
+    traffic_port_quiet(1000, 1000.0);
+    board.check();
+
+    // port 0's frames that started after the trigger, in order
+    foreach (board.sent[position]) begin
+      if (board.sent[position].channel == ETHERNET_0 && board.sent[position].sof_cycle > rise) begin
+        after.push_back(board.sent[position]);
+      end
+    end
+
+    // each frame leaves a record or is counted in the channel's next record
+    foreach (after[position]) begin
+      index = board.record_of(after[position]);
+      if (index < 0) begin
+        dropped++;
+        continue;
+      end
+      if (board.records[index].words[0][FLAG_DROP] !== (dropped != 0) ||
+          board.records[index].words[1][63:48] !== 16'(dropped)) begin
+        check_fail($sformatf("%s: record %0d has drop flag %b and count %0d after %0d frames dropped",
+                             label, board.records[index].index, board.records[index].words[0][FLAG_DROP],
+                             board.records[index].words[1][63:48], dropped));
+      end else if (dropped != 0) begin
+        note($sformatf("%s: record %0d carries the drop flag and %0d frames dropped", label,
+                       board.records[index].index, dropped));
+      end
+      total += dropped;
+      largest = (dropped > largest) ? dropped : largest;
+      dropped = 0;
+    end
+    if (dropped != 0) begin
+      check_fail($sformatf("%s: %0d frames dropped after port 0's last record", label, dropped));
+    end
+    if (largest < 2) begin
+      check_fail($sformatf("%s: %0d of %0d frames dropped, none counted two or more in one record",
+                           label, total, after.size()));
+    end else begin
+      note($sformatf("%s: %0d of port 0's %0d frames after the trigger dropped, up to %0d in one count",
+                     label, total, after.size(), largest));
     end
   endtask
 
