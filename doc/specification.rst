@@ -784,8 +784,8 @@ Mutant survivors
 ~~~~~~~~~~~~~~~~
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, with a fixed
-draw. The function run of commit e4af9d3 catches 28 of 30 and 15 of 20, as run 017 did
-with the previous workload. The seven survivors below change no output pin in any of the
+draw, whose numbers and sites follow the RTL. The function run of commit 5f75391 catches 28
+of 30 and 15 of 20, as the runs before the changes since release 1.0 did. The seven survivors below change no output pin in any of the
 twelve runs: a hash of every output at every ``clk`` edge equals that of the unmutated
 run, for each survivor and run. None of them can be caught at the pins without a
 memory fault or an order that the interface leaves free.
@@ -817,7 +817,7 @@ memory fault or an order that the interface leaves free.
        (one cycle waits for the length), and the port takes a word every 8 cycles.
    * - 92
      - control
-     - ``ring_controller.sv:260``, the header read test stuck at 1 in ``header_busy``
+     - ``ring_controller.sv:262``, the header read test stuck at 1 in ``header_busy``
        (macro 5, channel 11)
      - No failure at the pins. Channel 11 counts as busy in the cycle after each read of
        its own record copy, so its head refill waits for the copy to end and the merge
@@ -834,9 +834,9 @@ memory fault or an order that the interface leaves free.
        cycles on (a 16-cycle bit less a quarter for resynchronization).
        ``ring_manager`` takes it with ``fe_byte``, and ``trigger_unit`` in the channel's
        slot of its eight-cycle CAN rotation, at most 8 cycles after ``fe_byte``.
-   * - 98
+   * - 97
      - control
-     - ``ring_controller.sv:437``, the idle case match of ``if (fe_sof[ch])`` stuck at 1
+     - ``ring_controller.sv:439``, the idle case match of ``if (fe_sof[ch])`` stuck at 1
        in ``byte_count`` (macro 0)
      - Unreachable. ``byte_count`` then clears at a start of frame in any frame state,
        which differs only if channel 0 or 1 starts a frame before its last one has
@@ -845,7 +845,7 @@ memory fault or an order that the interface leaves free.
        cycles) before the end of frame at the sixth end-of-frame bit, and the commit about
        20 cycles after the end. The next start of frame is at least 50 cycles after the
        end.
-   * - 107
+   * - 105
      - control
      - ``spi_slave.sv:96``, ``hold_write`` never reset
      - Equivalent. ``hold_write`` is read only in the ``access_valid`` cycle, which
@@ -853,10 +853,11 @@ memory fault or an order that the interface leaves free.
        same ``spi_sclk`` edge. ``rst_n`` clears the toggle and its synchronizer together.
    * - 111
      - control
-     - ``mbist.sv:156``, ``!(&filter_rdata)`` stuck at 0 in ``mismatch``
+     - ``mbist.sv:157``, ``!(&filter_rdata)`` stuck at 0 in ``mismatch``
      - Unreachable with a fault-free memory. The mutant hides a filter RAM read that
        gives a 0 where March C- expects all ones. The SRAM model never does, and the
-       bench reaches the macro only through BIST, which writes each background itself.
+       bench reaches the macro only through BIST, which writes each background itself (the
+       bench plants faults in the capture RAMs' port B only).
 
 Sign-off names
 --------------
