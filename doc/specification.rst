@@ -509,6 +509,23 @@ the nearest deadline first, for the failing workload run with the CAN channels s
 together (Verification). It changes only the search order in ``stamp_filter`` and leaves
 the outline as it is. The frozen RTL is now that of commit aaab9db.
 
+Five changes followed release 1.0, each for a testbench case that failed on the released
+RTL, and all leave the outline as it is:
+
+- ``can_rx`` judges a frame at the sample point of its sixth end-of-frame bit, where it
+  used to take a frame as good at its ACK delimiter (run ``bus_corners``);
+- ``ring_controller`` keeps room for a longest record before the trigger and moves the tail
+  only after a commit, so a frame that leaves no record frees none (run ``errors``);
+- ``rmii_rx`` sends every byte's event through its FIFO and counts in 11 bits, so a frame
+  ended by the RMII software reset past byte 128 has its length (run ``reset``);
+- ``sram_capture`` and ``mbist`` read port B of the capture RAMs in every March C- read
+  (run ``bist``);
+- ``flexray_rx`` takes a TSS of 1 to 16 bits (run ``bus_corners``).
+
+The constraints changed with them: the SPI inputs count from the falling edge of
+``spi_sclk``, and the SPI handshake is bounded to one core cycle (Timing exceptions). The
+frozen RTL is now that of commit 7297a75.
+
 Release 1.0
 ~~~~~~~~~~~
 
@@ -730,9 +747,9 @@ misses the filter, or if the port is idle in any cycle of the window. The CAN bu
 adds one ``clk`` cycle to each frame (0.13%), and the count is otherwise exact, so 99%
 fails a CAN or FlexRay frame one bit too long and an Ethernet frame one byte too long.
 
-The function run of commit e4af9d3 (``signoff run --only
-lock,design,bench,coverage,mutants``) gives this window, 1,454,976 to 1,667,697 ns
-(212.7 us):
+The bench run of commit ebe2e3e (``signoff run --only lock,design,bench``) gives this
+window, 1,454,976 to 1,652,531 ns (197.6 us; 212.7 us before the rings kept room for a
+longest record, which leaves less to drain):
 
 .. list-table::
    :header-rows: 1
@@ -743,22 +760,22 @@ lock,design,bench,coverage,mutants``) gives this window, 1,454,976 to 1,667,697 
      - Share
      - Filter hits
    * - 0 to 7, CAN
-     - 31.81 each (149.5 k/s)
-     - 31.86
+     - 29.54 each (149.5 k/s)
+     - 29.58
      - 99.9%
-     - 31 or 32 of as many ended, each channel
+     - 30 of 30 each
    * - 8 and 9, FlexRay
-     - 21.93 each (103.1 k/s)
-     - 21.93
+     - 20.37 each (103.1 k/s)
+     - 20.37
      - 100.0%
-     - 22 of 22 each
+     - 20 of 20 each
    * - 10 and 11, Ethernet
-     - 31.65 each (148.8 k/s)
-     - 31.65
+     - 29.40 each (148.8 k/s)
+     - 29.40
      - 100.0%
-     - 32 of 32 each
+     - 30 of 30 each
 
-In all, 362 of 362 frames hit the filter, and the port was busy in 12,232 of 12,232
+In all, 340 of 340 frames hit the filter, and the port was busy in 11,360 of 11,360
 ``cap_clk`` cycles. The previous workload took random CAN identifiers (1.97 stuff bits on
 average), a 5-bit TSS, and gaps one bit (FlexRay) or one reference clock cycle (Ethernet)
 over the minimum. It reached 97.5% to 98.6% on CAN, 97.0% on FlexRay and 99.7% on
