@@ -32,7 +32,8 @@ A frame passes through six steps.
    of frame and the verdict are both in, an accepted frame is committed with its flags
    (words 1 and 0 are written last), and a rejected frame is discarded by resetting the
    write pointer. Frames with an error are kept with the error flag, or discarded when
-   ``CTRL.DISCARD_ERR`` is set. A cut frame is always kept, with the cut flag.
+   ``CTRL.DISCARD_ERR`` is set. A cut frame is kept with the cut flag, unless it has an
+   error while ``CTRL.DISCARD_ERR`` is set.
 4. While capture is armed, a ring frees its oldest records after each commit until a
    longest record (18 words) fits again, so it always holds the newest, and a frame that
    leaves no record frees none. A trigger switches every ring to FIFO mode. From then on a full ring drops

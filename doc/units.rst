@@ -90,7 +90,7 @@ least one cycle without an event.
      - Meaning
    * - ``rx_sof``
      - 1
-     - Start of frame (CAN SOF bit, FlexRay end of TSS, Ethernet SFD)
+     - Start of frame (CAN SOF bit, FlexRay FSS bit, Ethernet SFD)
    * - ``rx_hdr``
      - 1
      - Header known, at most once a frame; ``rx_id`` and ``rx_info`` valid with it
