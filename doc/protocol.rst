@@ -270,8 +270,9 @@ Both models are run by ``model/murphi/run_models.sh`` (``make model``), which al
 a set of variants that each leave out one rule of the protocol and must each find a
 counterexample. The script fails if a model reports an error, if a variant finds none, or
 if a run takes more than five minutes. It runs outside CI. The runs below used two
-threads. The whole script took 8 minutes 14 seconds, with every variant finding its
-counterexample within 11 s.
+threads, on the models of commit e58f9f7, in which the tail moves before the trigger only
+after a commit. The whole script took 7 minutes 13 seconds, with every variant finding its
+counterexample within 2 s.
 
 .. list-table::
    :header-rows: 1
@@ -285,14 +286,14 @@ counterexample within 11 s.
      - Messages: two channels on one macro, rings of 3 words, records of 1 or 2 words,
        two stamp ages, capture FIFO of 2 words, arm, trigger, stop and drain repeated
      - No error
-     - 6,248,025
-     - 220 s
+     - 6,319,061
+     - 202 s
    * - ``pipeline``
      - Pipeline: two channels on one macro, up to 4 records a channel, 3-bit keys, ages
        0 to 3 with stale above 2, refill in four cycles
      - No error
      - 321,241
-     - 56 s
+     - 52 s
    * - ``pipeline_refill_five``
      - As ``pipeline``, with a register between the wrapper and the head slot
      - No error
