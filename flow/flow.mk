@@ -111,11 +111,11 @@ $(BUILD_DIR)/6_eco3.odb: $(BUILD_DIR)/6_eco2.odb $(ECO_SCRIPTS)
 # by the ECO's routing step, in two stages: the clock stage also balances clk once more and gives
 # its falling-edge elements earlier taps; the hold stage then repairs sizing and hold on the clock
 # stage's routed wires and writes the final database, DEF and netlist.
-$(BUILD_DIR)/6_eco4.odb: $(BUILD_DIR)/6_eco3.odb $(FLOW_DIR)/scripts/eco_final.tcl $(ECO_SCRIPTS)
+$(BUILD_DIR)/6_eco4.odb: $(BUILD_DIR)/6_eco3.odb $(FLOW_DIR)/scripts/eco_final.tcl $(FLOW_DIR)/scripts/scan_restitch.tcl $(ECO_SCRIPTS)
 	set -o pipefail; ECO_IN=$(BUILD_DIR)/6_eco3.odb ECO_OUT=$(BUILD_DIR)/6_eco4 ECO_TAG=$(BUILD_DIR)/6_eco4 \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/eco_final.tcl 2>&1 | tee $(BUILD_DIR)/logs/7_eco4.log
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco4.odb $(FLOW_DIR)/scripts/eco_final.tcl $(ECO_SCRIPTS)
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco4.odb $(FLOW_DIR)/scripts/eco_final.tcl $(FLOW_DIR)/scripts/scan_restitch.tcl $(ECO_SCRIPTS)
 	set -o pipefail; ECO_IN=$(BUILD_DIR)/6_eco4.odb ECO_OUT=$(BUILD_DIR)/6_final ECO_TAG=$(BUILD_DIR)/6_eco5 ECO_FINAL_CLOCK=0 \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/eco_final.tcl 2>&1 | tee $(BUILD_DIR)/logs/7_eco5.log
 

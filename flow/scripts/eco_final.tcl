@@ -11,6 +11,8 @@
 #   the macros' own 0.595 ns, becomes a sg13g2_buf_16, and a net whose driver is one already
 #   gets a repeater halfway along its route (below);
 # - the falling-edge elements of clk take earlier taps of the tree (below);
+# - a synchronizer's first stage that launches a lockup latch is swapped with the flop before it
+#   in its chain (scan_restitch.tcl);
 # - func setup at slow is repaired by sizing up and pin swaps alone, to a 0.1 ns margin;
 # - hold at both corners is then repaired as in the rounds, under the same setup margin, and
 #   hold in shift by the rounds' own shift step (without it, the sizing left a shift hold miss
@@ -38,6 +40,10 @@ drop_wires
 read_mode $::env(SDC_FILE)
 read_extracted $spef_route
 report_figures "func mode, final ECO, routed and extracted"
+
+# no synchronizer first stage launches a lockup latch (scan_restitch.tcl)
+source $::env(FLOW_DIR)/scripts/scan_restitch.tcl
+restitch_first_stages
 
 # falling-edge elements of clk
 # The clk pad passes the falling edge about 0.63 ns later than the rising one at the slow corner
