@@ -527,15 +527,23 @@ The constraints changed with them: the SPI inputs count from the falling edge of
 ``spi_sclk``, and the SPI handshake is bounded to one core cycle (Timing exceptions). The
 frozen RTL is now that of commit 7297a75.
 
-Release 1.0
-~~~~~~~~~~~
+Releases
+~~~~~~~~
+
+Release 1.1 is commit 5a68a71, the frozen RTL of commit 7297a75 with the flow of commit
+5a68a71, and its layout is that of run 038 (run record "Layout of the changed RTL (release
+1.1)"): the flow from a clean checkout of commit 8e34708, its final ECO stages again at
+5a68a71, and sign-off, the own checks and the unit tests from a clean checkout of 5a68a71 on
+those results. Its sign-off verdict is SIGNOFF OPEN on the same ``top_layer`` item alone, so
+release 1.1 is not signed off either. Every own check passes on its database.
 
 Release 1.0 is commit a4c7be8, the frozen RTL of commit aaab9db with the flow of commit
 2d1f925, and its layout is that of run 037 (run record "Release run at the release commit"),
 one ``make signoff`` from a clean checkout of that commit. Its sign-off verdict is SIGNOFF
 OPEN: every check passes but the routing check's ``top_layer`` item, which counts the bond
 pads' ports on TopMetal2 and stands under a 'tool:' row. Release 1.0 is therefore not signed
-off. Every own check passes on its database in the same run.
+off. Every own check passes on its database in the same run. Its RTL has the five faults that
+release 1.1 mends (RTL freeze).
 
 Power grid
 ----------
@@ -803,10 +811,11 @@ Mutant survivors
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, with a fixed
 draw, whose numbers and sites follow the RTL. The function run of commit 5f75391 catches 28
-of 30 and 15 of 20, as the runs before the changes since release 1.0 did. The seven survivors below change no output pin in any of the
-twelve runs: a hash of every output at every ``clk`` edge equals that of the unmutated
-run, for each survivor and run. None of them can be caught at the pins without a
-memory fault or an order that the interface leaves free.
+of 30 and 15 of 20, as the runs before the changes since release 1.0 did, with the same seven
+survivors. On the RTL of release 1.0 none of them changed an output pin in any of the twelve
+runs: a hash of every output at every ``clk`` edge equalled that of the unmutated run, for
+each survivor and run; that hash was not taken again on the changed RTL. None of them can be
+caught at the pins without a memory fault or an order that the interface leaves free.
 
 .. list-table::
    :header-rows: 1

@@ -36,3 +36,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cells,are
 035_release_run,2026-12-26,1837a55..2d1f925,sign-off (OPEN),0.067,0,0.046,0,0,81415,1406670,"release run of release 1.0: clean clone of 1837a55 to the third ECO round (rounds -0.97, -0.40, -0.28 ns on ring controller 4's long nets), moved to 2d1f925 for the final ECO stages (setup-critical long nets buffered, falling-edge and test-mux taps); SIGNOFF OPEN: 29 pass, routing top_layer tool row open; every own check passes, clk skew 0.517 ns func and 0.581 ns shift at slow; DRC 0, LVS clean, power 81.6 mW, IR 0.248%"
 036_release_run_clean,2026-12-27,2a8a771..898fb08,sign-off (OPEN),0.067,0,0.046,0,0,81415,1406670,"release run of release 1.0: one make signoff from a clean checkout of 2a8a771 with an empty HOME, never moved (4 h 21 min; sign-off 89.5 min); same database (MD5 of 6_final.odb), stage logs and 96 of 97 sign-off figures as run 035; SIGNOFF OPEN: 29 pass, routing top_layer tool row open (tried again before the run); own check ir-maps failed for want of matplotlib in the clean environment, rerun with the other own checks and the unit tests at 898fb08 (its own Python environment): every own check passes; views read back +0.067 setup, +0.046 hold"
 037_release_run_final,2026-12-27,a4c7be8,sign-off (OPEN),0.067,0,0.046,0,0,81415,1406670,"release run of release 1.0 at the release commit: one make signoff from a clean checkout of a4c7be8 with an empty HOME, never moved (5 h 6 min; sign-off 102.8 min), exit 0; same database (MD5 of 6_final.odb and 6_final.v), stage logs, 96 of 97 sign-off figures, worst paths, own-check figures, layout picture and IR maps as run 036; SIGNOFF OPEN: 29 pass, routing top_layer tool row open (tried again in this run); every own check passes; views read back +0.067 setup, +0.046 hold; stricter antenna probe 0 items"
+038_release_1_1,2026-12-27,8e34708..5a68a71,sign-off (OPEN),0.073,0,0.050,0,0,81701,1419325,"layout of release 1.1: five RTL changes and the SPI constraints; flow from a clean checkout of 8e34708 (2 h 25 min), final ECO again at 5a68a71 after the first sign-off failed crossings on u_can_rx[6].u_sync.stage1 launching lockup_latch_5 (now swapped by scan_restitch.tcl); make signoff in a clean checkout of 5a68a71 on those results: SIGNOFF OPEN, 28 pass, routing top_layer tool row open; every own check passes; planted port B faults fail BIST on the final netlist; SRAM clock pins 0.51 ns ahead against the 0.6 ns target"

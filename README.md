@@ -7,64 +7,75 @@ after a trigger streams them to a host, oldest first, over a 16-bit source-synch
 capture port at 57.5 MHz. The host configures it over SPI. The core runs at 115 MHz in a
 68-pad ring with nine SRAM macros.
 
-<img src="doc/images/gomti_tcu_layout_run037.png" alt="Final layout of run 037" width="400">
+<img src="doc/images/gomti_tcu_layout_run038.png" alt="Final layout of run 038" width="400">
 
-Final layout of run 037, the release run of release 1.0.
+Final layout of run 038, the layout of release 1.1.
 
-**Release 1.0, not signed off.** Release 1.0 is commit a4c7be8 with the layout of run 037.
-Run 037 ran `make signoff` once from a clean checkout of that commit (the frozen RTL of
-commit aaab9db, with the flow of commit 2d1f925), with an empty HOME, and every stage,
-sign-off, the own checks and the unit tests ran at that commit. Its verdict is SIGNOFF OPEN,
-with 29 checks passing: every check passes but the routing check's `top_layer` item, which
-stays under its `tool:` row in `signoff/pending` (it counts the bond pads' ports on TopMetal2
-as wires above Metal5). Only SIGNOFF PASS signs a design off, so release 1.0 is not signed
-off, and `signoff run --release` was not run. Every own check passes (Gomti-TCU own sign-off
-checks, Latest results). Run 037's database, stage logs and sign-off figures equal those of
-run 036, the run before it, whose `ir-maps` check had failed in the clean environment for
-want of matplotlib (runs/ has the record of both, with the time each stage took). The figures
-below come from run 037 unless another run is named. Later commits add only the records of
-run 037.
+**Release 1.1, not signed off.** Release 1.1 is commit 5a68a71 with the layout of run 038. It
+lays out five RTL changes since release 1.0, each for a bench case that failed on the released
+RTL: a CAN frame is judged at its sixth end-of-frame bit, a ring keeps room for a longest
+record so that a frame that leaves no record frees none, an RMII frame ended by the software
+reset past byte 128 keeps its length, BIST reads port B of the capture RAMs, and the FlexRay
+receivers take a TSS of 1 to 16 bits (specification, RTL freeze). The SPI inputs are timed
+from the falling edge of `spi_sclk` and the SPI handshake is bounded to one core cycle
+(specification, Timing exceptions). Run 038 built the layout with `make gds` from a clean
+checkout of commit 8e34708 and an empty HOME; its final ECO ran again at commit 5a68a71, which
+moves a synchronizer's first stage off a lockup latch in the scan chains, as sign-off's
+crossings check asked of the first final database. Sign-off, the own checks and the unit tests
+ran with `make signoff` in a clean checkout of commit 5a68a71 on those stage results (runs/,
+"Layout of the changed RTL (release 1.1)"). Its verdict is SIGNOFF OPEN, with 28 checks
+passing: every check passes but the routing check's `top_layer` item, which stays under its
+`tool:` row in `signoff/pending` (it counts the bond pads' ports on TopMetal2 as wires above
+Metal5); `lock` had no locked limits to compare in that clone and passes in the working
+checkout. Only SIGNOFF PASS signs a design off, so release 1.1 is not signed off, and `signoff
+run --release` was not run. Every own check passes (Gomti-TCU own sign-off checks, Latest
+results). Later commits add only documents and the records of run 038. The figures below come
+from run 038 unless another run is named.
+
+Release 1.0 (commit a4c7be8, run 037) is superseded: its RTL has the five faults above.
 
 **RTL freeze.** The RTL is frozen from the commit that declares it here and in the
-specification (Floorplan, RTL freeze); its RTL was that of commit 02f39e6, and is now that
-of commit aaab9db, whose one change (the filter engine's search order) a failing workload run
-asked for. The outline is fixed: die 2,780 um square (7,728,400 um2), core 2,056.32 um
-square. A later RTL change needs a reason from a report, a review finding or a failing test.
+specification (Floorplan, RTL freeze); its RTL was that of commit 02f39e6, then that of commit
+aaab9db (the filter engine's search order, for a failing workload run), and is now that of
+commit 7297a75 (the five changes above, each for a failing bench case). The outline is fixed:
+die 2,780 um square (7,728,400 um2), core 2,056.32 um square. A later RTL change needs a
+reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
 Figures at the slow corner include 5% derates early and late, 250 ps of setup uncertainty,
 scan flops and clock gates. Sign-off's figures are on extracted wires, one corner a session.
-Run 037 is the release run (a clean checkout of commit a4c7be8). Runs 036 and 035 had the
-same flow and RTL and gave the same database and figures. Run 033 is the whole run before
-those (SIGNOFF FAIL on one register clock pin), run 031 the one before that (SIGNOFF OPEN),
-and run 027 the last whole run before the placement density change.
+Run 038 is the layout of release 1.1. Run 037 is the release run of release 1.0, with the RTL
+before the five changes (a clean checkout of commit a4c7be8); runs 036 and 035 gave its
+database and figures too. Run 033 is the whole run before those (SIGNOFF FAIL on one register
+clock pin), run 031 the one before that (SIGNOFF OPEN), and run 027 the last whole run before
+the placement density change.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Func setup, slow corner | no negative slack | +0.067 ns, on the stamp filter's clear broadcast (run 033: +0.056 ns; run 031: +0.106 ns; run 027: -2.89 ns) | 037 |
-| Func setup, typical and fast | no negative slack | +2.90 ns and +3.31 ns | 037 |
-| Hold, both modes, every corner | no negative slack | worst +0.046 ns (shift, fast); func +0.049 ns at fast, +0.073 ns at slow | 037 |
-| Scan shift | 40 ns | setup +7.39 ns at slow | 037 |
-| Clocks | clock pin slew 150 ps at typical; port registers near their mean arrival | pass, 16 of 16 items (run 033: `lockup_latch_2/GATE_N` 180.7 ps at typical) | 037 |
-| Clock tree targets | clk skew 0.8 ns (func), 1.0 ns (shift) at slow; SRAM clock pins 0.6 ns ahead; 0.6 ns clock-path transition | func skew 0.517 ns at slow over 9,257 registers (2.870 to 3.387 ns), shift 0.581 ns over 9,725 (2.806 to 3.387 ns), both met (run 033: 0.657 and 1.083 ns; run 031: 1.09 and 1.47 ns); SRAM clock pins 0.60 ns ahead of the registers' mean; clock-path slew worst 0.508 ns at slow, none over 0.6 ns (run 033: 5 pins at up to 0.762 ns) (own checks layout-figures and clock-slew) | 037 |
-| Electrical | Liberty's and the SDC's limits | pass, no pin over | 037 |
-| Parasitics | every loaded net extracted | pass | 037 |
-| Cells | about 31,000 placed (the plan's estimate) | 58,093 synthesized and 81,415 placed (sign-off's counts); by the project's classes (scripts/cell_classes.tcl): 53,739 logic, 6,819 tie, 6,551 tree, 2,324 hold, 11,829 repair, 338 antenna cells (run 033: 6,530 tree, 2,454 hold of 81,487; run 027: 1,754 hold) | 037 |
-| Die | fixed at the RTL freeze | 2,780 um square (7,728,400 um2), core 2,056.32 um, 63.9% utilization (sign-off's figure); placement density 0.48 | 037 |
-| Detailed route | no marker | 0 markers, no open or short; routing stage 34 min | 037 |
-| Antenna | no violation | pass; a probe with the kit's antenna deck made stricter (no diode credit, as 'signoff help closing' gives it) found 0 violations in the final GDS of run 037 (and of run 035) | 037 |
-| DRC | no marker | 0 markers; Metal2 covers 36.25% of the die (run 030: 34.44% against the kit's 35%, fixed in the GDS stage's fill; run 027: 1,364 TopVia2 markers, fixed in the grid); DRC took 93.5 minutes of the sign-off run | 037 |
-| LVS | clean | clean | 037 |
-| Power, IR | figure only; 1.6% at the power-virus power | 81.6 mW in the workload window at the typical corner, 50.9 mW of it in the core (clock 26.4, sequential 16.9, SRAMs 4.3 mW) and 30.7 mW in the pads; static drop 2.82 mV (0.235%) on VDD, 2.98 mV (0.248%) on VSS, maps `doc/images/ir_VDD_run037.png`, `ir_VSS_run037.png` (run 033: 81.6 mW, 0.22% and 0.25%) | 037 |
-| Testbench | every run passes | 12 of 12, the workload run with all CAN channels started together | 037 |
-| Coverage | 90% lines and branches | 98.5% lines, 97.9% branches | 037 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 15 of 20 (75%); every survivor argued in the specification, Verification | 037 |
-| Workload window | the power-virus case | every channel at 99.9% (CAN) or 100% of its bus maximum, 364 of 364 filter hits, 0 idle port cycles | bench `workload` |
-| Equivalence, structure, crossings, gate-level runs | equal; safe by structure; every run passes | pass; gatesim 24 of 24; planted faults 4 of 4 | 037 |
-| Own checks | each passes | on run 037 every own check passes: scan-shift (9,716 flops in 8 chains), four-state (RTL and netlist), clock-slew, tm2-spacing, capture-phase (hold at the pins 3.70 ns at slow beyond the 2 ns needed), layout-figures, IR maps, signal-layers and BIST on the final netlist (9 of 9 macros) | 037 |
-| Timing correlation | the flow's extraction within a few percent of sign-off's | the flow's final figures against sign-off's: func setup +0.07 ns at slow against +0.067 ns, hold +0.05 ns at fast in shift against +0.046 ns; clock arrivals read about 0.07 ns earlier in the flow's extraction at slow (run 031) | 037, 031 |
-| Hand-off views | built from the final database | twelve views of run 037 in `build/views/` of its clone, read back in OpenSTA: func setup +0.067 ns at slow, hold +0.049 ns (func) and +0.046 ns (shift) at fast | 037 |
+| Func setup, slow corner | no negative slack | +0.073 ns, on the stamp filter's clear broadcast; the SPI handshake's paths, now bounded to one core cycle, +0.196 ns (run 037: +0.067 ns; run 033: +0.056 ns; run 027: -2.89 ns) | 038 |
+| Func setup, typical and fast | no negative slack | +2.98 ns and +3.37 ns; every `spi_sclk` path, with `spi_mosi` and `spi_cs_n` timed from the falling edge, met at every corner (worst +2.46 ns at slow, `rst_n` to `spi_miso`; `spi_mosi` +4.21 ns at fast) | 038 |
+| Hold, both modes, every corner | no negative slack | worst +0.050 ns (shift, fast); func +0.051 ns at fast, +0.159 ns at slow | 038 |
+| Scan shift | 40 ns | setup +7.46 ns at slow | 038 |
+| Clocks | clock pin slew 150 ps at typical; port registers near their mean arrival | pass, 16 of 16 items | 038 |
+| Clock tree targets | clk skew 0.8 ns (func), 1.0 ns (shift) at slow; SRAM clock pins 0.6 ns ahead; 0.6 ns clock-path transition | func skew 0.684 ns at slow over 9,265 registers (2.835 to 3.519 ns), shift 0.684 ns over 9,733, both met (run 037: 0.517 and 0.581 ns); SRAM clock pins 0.51 ns ahead of the registers' mean, short of the 0.6 ns target (run 037: 0.60 ns); clock-path slew worst 0.529 ns at slow, none over 0.6 ns (own checks layout-figures and clock-slew) | 038 |
+| Electrical | Liberty's and the SDC's limits | pass, no pin over | 038 |
+| Parasitics | every loaded net extracted | pass | 038 |
+| Cells | about 31,000 placed (the plan's estimate) | 58,029 synthesized and 81,701 placed (sign-off's counts); by the project's classes (scripts/cell_classes.tcl): 53,640 logic, 6,795 tie, 6,802 tree, 2,414 hold, 11,886 repair, 349 antenna cells (run 037: 58,093 and 81,415) | 038 |
+| Die | fixed at the RTL freeze | 2,780 um square (7,728,400 um2), core 2,056.32 um, 64.2% utilization (sign-off's figure); placement density 0.48 | 038 |
+| Detailed route | no marker | 0 markers, no open or short; routing stage 32 min | 038 |
+| Antenna | no violation | pass; a probe with the kit's antenna deck made stricter (no diode credit, as 'signoff help closing' gives it) reports 30 items inside three SRAM macros with ratios of 0.36 (Open, below; run 037: 0 items) | 038 |
+| DRC | no marker | 0 markers (run 030: Metal2 density 34.44% against the kit's 35%, fixed in the GDS stage's fill; run 027: 1,364 TopVia2 markers, fixed in the grid); DRC took 67.6 minutes of the sign-off run | 038 |
+| LVS | clean | clean | 038 |
+| Power, IR | figure only; 1.6% at the power-virus power | 82.4 mW in the workload window at the typical corner, 51.7 mW of it in the core (clock 27.0, sequential 17.0, SRAMs 4.4 mW) and 30.7 mW in the pads; static drop 2.75 mV (0.229%) on VDD, 3.58 mV (0.298%) on VSS, maps `doc/images/ir_VDD_run038.png`, `ir_VSS_run038.png` (run 037: 81.6 mW, 0.235% and 0.248%) | 038 |
+| Testbench | every run passes | 12 of 12, the workload run with all CAN channels started together; the cases of the five RTL changes sit in the runs `bus_corners`, `errors`, `reset`, `bist`, `full_rings` and `ethernet_drain` | 038 |
+| Coverage | 90% lines and branches | 98.9% lines, 98.1% branches | 038 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 15 of 20 (75%); every survivor argued in the specification, Verification | 038 |
+| Workload window | the power-virus case | every channel at 99.9% (CAN) or 100% of its bus maximum, 340 of 340 filter hits, 0 idle port cycles, over 197.6 us | bench `workload` |
+| Equivalence, structure, crossings, gate-level runs | equal; safe by structure; every run passes | pass; crossings 15 of 15 after the final ECO's scan change (the first final database failed one item); gatesim 24 of 24; planted faults 4 of 4 | 038 |
+| Own checks | each passes | on run 038 every own check passes: scan-shift (9,724 flops in 8 chains), four-state (RTL and netlist), clock-slew, tm2-spacing, capture-phase (hold at the pins 3.80 ns at slow beyond the 2 ns needed), layout-figures, IR maps, signal-layers and BIST on the final netlist (9 of 9 macros; planted port B faults in capture RAMs 0 and 1 seen to fail) | 038 |
+| Timing correlation | the flow's extraction within a few percent of sign-off's | the flow's final figures against sign-off's: func setup +0.07 ns at slow against +0.073 ns, hold +0.05 ns at fast in shift against +0.050 ns; clock arrivals read about 0.07 ns earlier in the flow's extraction at slow (run 031) | 038, 031 |
+| Hand-off views | built from the final database | twelve views of run 038 in `build/views/` of a clone of its checkout, read back in OpenSTA: func setup +0.073 ns at slow, +2.978 ns at typical, +3.366 ns at fast; hold +0.051 ns (func) and +0.050 ns (shift) at fast | 038 |
 
 The cell count is about twice the plan's estimate (see the specification, Units).
 
@@ -130,15 +141,17 @@ capture port's timing at the pins instead.
 ## Closed and open
 
 Closed: the interface and specification; the ring and merge protocol, model-checked in
-Murphi; the RTL, frozen, with one change since the freeze (the filter engine's search order)
-for the failing workload case of all CAN channels started together; the testbench with its
-twelve runs, coverage and mutants, every survivor argued; the constraints of both modes with
-per-port board loads and a clock-path transition limit; setup and hold in both modes at every
-corner; the clocks check; the clock tree targets of both modes and the clock-path transition
-limit (run 037); the electrical limits; a placement density that leaves the ECO room (0.48);
-the ECO's timing equal to sign-off's; routing without marker or short; DRC, with the grid's
-TopVia2 arrays and the Metal2 density fixed; LVS; power and static IR; the BIST run on the final
-netlist; the hand-off views and the integration notes of release 1.0.
+Murphi; the RTL, frozen, with the filter engine's search order and the five changes of
+release 1.1, each for a failing bench case; the testbench with its twelve runs, coverage and
+mutants, every survivor argued; the constraints of both modes with per-port board loads, a
+clock-path transition limit, the SPI inputs timed from the falling edge of `spi_sclk` and the
+SPI handshake bounded to one core cycle; setup and hold in both modes at every corner; the
+clocks check; the skew targets of both modes and the clock-path transition limit; the
+electrical limits; a placement density that leaves the ECO room (0.48); the ECO's timing
+equal to sign-off's; routing without marker or short; the scan chains' crossings (no
+synchronizer first stage launches a lockup latch); DRC; LVS; power and static IR; the BIST run
+on the final netlist, with planted port B faults seen to fail; the hand-off views and the
+integration notes of release 1.1.
 
 Open:
 
@@ -146,6 +159,19 @@ Open:
   this wire-bonded chip on TopMetal2, as nets above Metal5; it stands under a `tool:` row in
   `signoff/pending`, and the own check `signal-layers` takes its place for the wiring (every
   signal and clock wire on Metal1 to Metal5). signoff 1.6d still counts them (tried again in
-  runs 036 and 037). The locked limit states a routing rule for a block, where this chip's
-  ports must lie on its top metal. It keeps the verdict at SIGNOFF OPEN, so the design is not
-  signed off and `signoff run --release` was not run.
+  runs 036, 037 and 038). The locked limit states a routing rule for a block, where this
+  chip's ports must lie on its top metal. It keeps the verdict at SIGNOFF OPEN, so the design
+  is not signed off and `signoff run --release` was not run.
+- the SRAM clock pins come 0.51 ns ahead of the registers' mean arrival of `clk` at the slow
+  corner in run 038, against the tree's 0.6 ns target (run 037: 0.60 ns); sign-off's hold and
+  setup at the macros pass, and the tree stage was not changed for it.
+- the placement stage's scan stitch can still put a synchronizer's first stage before a
+  lockup latch; the final ECO moves it (`flow/scripts/scan_restitch.tcl`), as it did for chain
+  6 in run 038.
+- the rounds' second shift hold pass may put a delay cell on a net whose functional slack is
+  less than the cell's delay (run 038: 0.69 ns on `u_can_rx[7]/field[4]`, which the final
+  ECO's sizing then covered).
+- the stricter antenna probe ('signoff help closing') reports 30 items in run 038's GDS (0 in
+  run 037's), at three places inside SRAM macros (ring RAMs 3 and 5 and the filter RAM), each
+  a pair of gates with an antenna ratio of 0.36 against the limit of 200; their cause was not
+  traced. Sign-off's antenna check passes.
