@@ -192,7 +192,8 @@ Own checks, faults, views and probe
 
 The own checks ran on this database in the sign-off clone beside sign-off (from 19:15, once
 its netlist and parasitics were written; ``ir-maps`` after its IR check) and pass; ``make
-signoff`` runs them again at its end. ``scan-shift``: 9,724 scan flops in 8 chains;
+signoff`` ran them again at its end, where they pass as well, then the unit tests (datapath
+and two-part SPI, pass), and ended at 20:49 with exit 0 (98 minutes). ``scan-shift``: 9,724 scan flops in 8 chains;
 ``capture-phase``: hold at the pins 3.797 ns at slow (2 ns needed); ``layout-figures``: clk
 skew 0.684 ns at slow in both modes (9,265 and 9,733 registers), SRAM clock pins 0.511 ns
 ahead of the registers' mean, short of the tree's 0.6 ns target (run 037: 0.604 ns), which

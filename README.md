@@ -32,7 +32,10 @@ run --release` was not run. Every own check passes (Gomti-TCU own sign-off check
 results). Later commits add only documents and the records of run 038. The figures below come
 from run 038 unless another run is named.
 
-Release 1.0 (commit a4c7be8, run 037) is superseded: its RTL has the five faults above.
+Release 1.0 (commit a4c7be8, run 037) is superseded: its RTL has the five faults above. Release
+1.1's layout uses every stage script of release 1.0, with one addition to the final ECO
+(`flow/scripts/scan_restitch.tcl`), so no script of an earlier ECO or metal change is left
+outside the build.
 
 **RTL freeze.** The RTL is frozen from the commit that declares it here and in the
 specification (Floorplan, RTL freeze); its RTL was that of commit 02f39e6, then that of commit
