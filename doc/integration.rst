@@ -8,11 +8,12 @@ from the 16-bit capture port. Larger loggers fit several parts. These notes are 
 engineers who bond it, lay out its board or join several parts in one logger. What is seen
 at the pins and in the registers is specified in the Gomti-TCU interface document.
 
-The figures below come from run 037, the release run of release 1.0 (run record "Release
-run at the release commit"), where it is named, and otherwise from run 017, the first whole
-sign-off of the frozen RTL, whose pad ring and floorplan run 037 keeps. Run 037 gave the same
-database and sign-off figures as runs 036 and 035. Its sign-off verdict is
-SIGNOFF OPEN, with one item under a 'tool:' row, so it is not signed off (README, Status).
+The figures below come from run 038, the layout of release 1.1 (run record "Layout of the
+changed RTL (release 1.1)"), where it is named, and otherwise from run 017, the first whole
+sign-off of the frozen RTL, whose pad ring and floorplan run 038 keeps. Run 038 lays out the
+changed RTL anew, so its figures differ from those of run 037, the release run of release
+1.0. Its sign-off verdict is SIGNOFF OPEN, with one item under a 'tool:' row, so it is not
+signed off (README, Status).
 
 Supplies
 --------
@@ -51,10 +52,10 @@ Pad ring
 --------
 
 The die's origin is its south-west corner. Each bond pad is 70 um square, centred 105 um
-from the die edge, and the tables give its centre in the layout of run 017. The LEF
-abstract of the hand-off views gives the same places. The cell column gives the kit's pad
-cell after ``sg13g2_IOPad``: inputs are ``sg13g2_IOPadIn``, outputs
-``sg13g2_IOPadOut30mA``, and ``spi_miso`` is ``sg13g2_IOPadTriOut30mA``.
+from the die edge, and the tables give its centre in the layout of run 017, whose pad ring
+run 038 keeps. The LEF abstract of run 038's hand-off views gives the same places. The cell
+column gives the kit's pad cell after ``sg13g2_IOPad``: inputs are ``sg13g2_IOPadIn``,
+outputs ``sg13g2_IOPadOut30mA``, and ``spi_miso`` is ``sg13g2_IOPadTriOut30mA``.
 
 The south edge keeps the pin order of the previous part, so that the host board stays
 unchanged. This order is fixed and must not change (Gomti-TCU specification, Pads).
@@ -155,7 +156,7 @@ The host samples ``cap_data``, ``cap_valid`` and ``cap_last`` at each rising edg
 that raises ``cap_clk``, and needs 7 ns of setup and 2 ns of hold at its pins from the host
 and the board together. Every pin of the port, ``cap_clk`` included, is timed into 10 pF of
 board load. The own check ``capture-phase`` measured these figures at the pins on the
-extracted layout of run 037, with 5% derates (Gomti-TCU own sign-off checks, Latest
+extracted layout of run 038, with 5% derates (Gomti-TCU own sign-off checks, Latest
 results).
 
 .. list-table::
@@ -167,24 +168,24 @@ results).
      - Worst setup
      - Worst hold
    * - slow
-     - 7.92 to 8.83 ns
-     - 4.80 to 5.19 ns
-     - 10.95 ns
-     - 3.70 ns
+     - 7.84 to 8.75 ns
+     - 4.90 to 5.29 ns
+     - 10.86 ns
+     - 3.80 ns
    * - typical
-     - 4.94 to 5.51 ns
-     - 4.51 to 4.74 ns
-     - 11.78 ns
-     - 3.72 ns
+     - 4.90 to 5.47 ns
+     - 4.58 to 4.80 ns
+     - 11.72 ns
+     - 3.79 ns
    * - fast
-     - 3.42 to 3.82 ns
-     - 4.36 to 4.50 ns
-     - 12.26 ns
-     - 3.76 ns
+     - 3.41 to 3.80 ns
+     - 4.41 to 4.54 ns
+     - 12.21 ns
+     - 3.81 ns
 
 The change times are each pin's midpoint between its early and late arrival, from the
-earliest pin to the latest. Beyond the 7 ns and 2 ns, the port leaves 3.95 ns of setup
-(slow) and 1.70 ns of hold (slow), and a skew between the ``cap_clk`` trace and a data trace
+earliest pin to the latest. Beyond the 7 ns and 2 ns, the port leaves 3.86 ns of setup
+(slow) and 1.80 ns of hold (slow), and a skew between the ``cap_clk`` trace and a data trace
 on the board comes out of these margins. Route the 19 lines with matched length and load.
 The kit's tables of the output pad reach 30 pF, but its Liberty limit is 2.63 pF at the slow
 corner, and no load above the 10 pF that sign-off timed is covered (Gomti-TCU specification,
@@ -206,15 +207,15 @@ The fall of ``spi_cs_n`` is timed to arrive 5 ns before the first rising edge, w
 25 ns that the host leaves, and its enable of ``spi_miso`` at 10 ns from pin to pin. ``spi_miso``
 changes after a rising edge of ``spi_sclk``, and the host samples it at the next one.
 Sign-off times it with 20 ns of output delay in the 50 ns cycle, so the data is valid at
-the pin within 30 ns of the edge. The hand-off timing models of run 017 give about 7.5 ns
+the pin within 30 ns of the edge. The hand-off timing models of run 038 give about 7.3 ns
 from ``spi_sclk`` to ``spi_miso`` at the slow corner into 10 pF, and 3.1 ns at the fast
 corner.
 
 ``spi_miso`` is driven only while ``spi_cs_n`` is low and ``rst_n`` is high, and is high
 impedance otherwise, so that several parts can share one bus. It is rated for 9.5 pF of
 board load (Gomti-TCU specification, Pads). The tri-state pad is characterised to 10 pF at its pad pin, and the chip's own
-bond pad and pad wire add 0.35 pF (sign-off of run 017 measured 10.35 pF at the pad pin
-with 10 pF of board).
+bond pad and pad wire add 0.35 pF (sign-off of run 038 measured 9.85 pF at the pad pin
+with the 9.5 pF of board).
 
 Everything on the MISO line outside the driving part counts against the 9.5 pF. The table
 takes the kit's largest figure of the three corners, and states the board figures as
@@ -239,7 +240,7 @@ assumptions. Replace them with those of your host and board.
        0.321 pF fast)
    * - Bond pad and pad wire of each other part
      - 0.35 pF
-     - sign-off, run 017
+     - sign-off, run 038
 
 With N parts on one line the load is 4.0 + 2.0 N + 0.695 (N - 1) pF:
 
@@ -262,7 +263,7 @@ With N parts on one line the load is 4.0 + 2.0 N + 0.695 (N - 1) pF:
 So two parts can share one MISO line under these assumptions. The two-part shared SPI test
 (``make unit-tests``) checks that the line is released while neither part is selected, that
 each part takes only its own writes and answers only while selected, and that the two never
-drive it together. Select one part at a time. The timing model gives 5.8 ns from
+drive it together. Select one part at a time. The timing model of run 038 gives 5.9 ns from
 ``spi_cs_n`` to ``spi_miso`` at the slow corner into 10 pF, and has no arc for the release
 to high impedance, so keep the 35 ns that one part needs between any two selections. While
 no part is selected the line floats, so give it a weak pull-down at the host, as the two-
@@ -348,8 +349,8 @@ after a rising edge of ``clk`` at the pin, and strobes the outputs up to 15 ns b
 next one (Gomti-TCU specification, Test). A pulse with ``scan_en`` low captures the
 functional state at the same clock.
 
-The own check ``scan-shift`` traced the chains in the final netlist of run 037, with all
-9,716 scan flops on them, and shifted a 300-bit pattern through each intact (Gomti-TCU own
+The own check ``scan-shift`` traced the chains in the final netlist of run 038, with all
+9,724 scan flops on them, and shifted a 300-bit pattern through each intact (Gomti-TCU own
 sign-off checks, Latest results). No chain inverts its data. Lockup latches join the
 falling-edge capture registers to the rising-edge chains and add no clock. Chain 0 holds
 the divider's falling-edge register, so its first bit leaves one clock before its length.
@@ -366,51 +367,51 @@ the divider's falling-edge register, so its first bit leaves one clock before it
    * - 0
      - ``can_rx[0]``
      - ``cap_data[0]``
-     - 1,215
+     - 1,216
      - 0
-     - 1,214 clocks
+     - 1,215 clocks
    * - 1
      - ``can_rx[1]``
      - ``cap_data[1]``
-     - 1,215
+     - 1,216
      - 1
-     - 1,215 clocks
+     - 1,216 clocks
    * - 2
      - ``can_rx[2]``
      - ``cap_data[2]``
-     - 1,215
+     - 1,216
      - 1
-     - 1,215 clocks
+     - 1,216 clocks
    * - 3
      - ``can_rx[3]``
      - ``cap_data[3]``
-     - 1,213
+     - 1,214
      - 1
-     - 1,213 clocks
+     - 1,214 clocks
    * - 4
      - ``can_rx[4]``
      - ``cap_data[4]``
-     - 1,215
+     - 1,216
      - 1
-     - 1,215 clocks
+     - 1,216 clocks
    * - 5
      - ``can_rx[5]``
      - ``cap_data[5]``
-     - 1,215
+     - 1,216
      - 1
-     - 1,215 clocks
+     - 1,216 clocks
    * - 6
      - ``can_rx[6]``
      - ``cap_data[6]``
-     - 1,215
+     - 1,216
      - 1
-     - 1,215 clocks
+     - 1,216 clocks
    * - 7
      - ``can_rx[7]``
      - ``cap_data[7]``
-     - 1,213
+     - 1,214
      - 3
-     - 1,213 clocks
+     - 1,214 clocks
 
 The chains are stitched in placement order, so a new layout can change their lengths by a
 few flops. Take the lengths for the test program from the release's own trace.
@@ -418,35 +419,35 @@ few flops. Take the lengths for the test program from the release's own trace.
 Power and static drop
 ---------------------
 
-Sign-off measured power at the typical corner in a window of about 212 us of the sustained
+Sign-off measured power at the typical corner in a window of about 198 us of the sustained
 workload run, inside the drain of the rings after a trigger, with every bus at full load
-(README, Targets and results). Run 037's workload run starts all CAN channels together; run
+(README, Targets and results). Run 038's workload run starts all CAN channels together; run
 017's started them staggered.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run 037
+     - Run 038
      - Run 017
    * - Total power at the workload window, typical corner
-     - 81.6 mW
+     - 82.4 mW
      - 75.5 mW
    * - Core, of which clock, sequential and SRAMs
-     - 50.9 mW (26.4, 16.9 and 4.3 mW), about 42 mA from VDD at 1.2 V
+     - 51.7 mW (27.0, 17.0 and 4.4 mW), about 43 mA from VDD at 1.2 V
      - 45.1 mW (21.2, 16.9 and 4.3 mW), about 38 mA from VDD at 1.2 V
    * - Pads
      - 30.7 mW
      - 30.4 mW
    * - Static drop on VDD, fed at every core supply pad
-     - 2.82 mV (0.235%), against 19 mV (1.6%) allowed at the power-virus power
+     - 2.75 mV (0.229%), against 19 mV (1.6%) allowed at the power-virus power
      - 2.15 mV (0.18%)
    * - Static drop on VSS
-     - 2.98 mV (0.248%)
+     - 3.58 mV (0.298%)
      - 1.74 mV (0.15%)
 
 Run 028, on the present grid with the earlier placement, measured 46.3 mW of core power and
-a static drop of 0.19% on VDD and 0.20% on VSS. Run 037's clock power is 5.2 mW higher than
+a static drop of 0.19% on VDD and 0.20% on VSS. Run 038's clock power is 5.8 mW higher than
 run 017's: its tree is deeper (the cells are spread wider, at a placement density of 0.48),
 and balanced with padding buffers (specification, Clocks, Clock tree targets).
 
@@ -463,13 +464,14 @@ These figures rest on typical-only or abstract models, and are estimates:
 - Power is taken at the typical corner only, from an activity run without cell delays, so
   glitch power is left out.
 - The SRAMs' power comes from the internal power tables of the kit's Liberty models of the
-  macros: 4.3 mW for the nine at the workload's accesses, against the datasheet estimate of
-  93 mW at one access a cycle in every macro (Gomti-TCU specification, Power grid).
+  macros: 4.4 mW for the nine at the workload's accesses in run 038, against the datasheet
+  estimate of 93 mW at one access a cycle in every macro (Gomti-TCU specification, Power
+  grid).
 - The static drop is computed from that typical power, with the SRAMs as abstracts whose
   inner supply grids are not modelled.
 - The SRAM paths are timed on the kit's Liberty models of the macros. Their fast view is
   characterised at -55 C, the nearest to the fast corner's -40 C. The worst setup path of
-  run 017 ended at an SRAM data pin; run 037's lies inside the stamp filter.
+  run 017 ended at an SRAM data pin; run 038's lies inside the stamp filter.
 - The kit's extraction rules are nominal. The slow and fast corners scale the extracted
   capacitance by 1.12 and 0.88.
 - The BIST run on the final netlist uses the kit's behavioural models of the SRAMs.
@@ -516,5 +518,5 @@ and lists every view with its size and time in ``views.txt``.
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The target
 then reads the netlist, parasitics and constraints back in OpenSTA alone at every corner in
-both modes. On the views of run 037 that read-back gave func setup +0.067 ns at slow and
-hold +0.046 ns (shift) and +0.049 ns (func) at fast.
+both modes. On the views of run 038 that read-back gave func setup +0.073 ns at slow and
+hold +0.050 ns (shift) and +0.051 ns (func) at fast.

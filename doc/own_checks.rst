@@ -42,8 +42,10 @@ Checks
        models, reads ``BIST_FAIL`` and the failing addresses, and checks at each macro's
        pins that the run took 5,124 cycles in BIST mode and gave every word its writes and
        reads, and on port B of each capture RAM a read of every word with each port A read.
-       Fails on a failing macro, on counts short of the run, or on a missing netlist (the
-       record of run 021 gives the planted fault that it was seen to fail on).
+       Fails on a failing macro, on counts short of the run, or on a missing netlist. It was
+       seen to fail on a planted stuck cell (record of run 021), and on run 038's final
+       netlist on a stuck port B read data bit and a stuck port B address bit (Latest
+       results).
        ``BIST_FAULT`` plants a stuck cell, or a stuck port B read data or address bit of a
        capture RAM.
      - Final netlist
@@ -197,10 +199,11 @@ Each check was run once on a damaged copy, and failed.
 Latest results
 --------------
 
-The checks ran at the end of ``make signoff`` on run 037, the release run (run record "Release
-run at the release commit"), on its final netlist, database with the sign-off run's extracted
-parasitics, GDS and DEF, and every check passes. The figures equal those of run 036 (run
-record "Release run from a clean checkout"), whose database run 037 repeats.
+The checks ran at the end of ``make signoff`` on run 038, the layout of release 1.1 (run
+record "Layout of the changed RTL (release 1.1)"), on its final netlist, database with the
+sign-off run's extracted parasitics, GDS and DEF, and every check passes. Run 038 lays out
+the changed RTL anew, so its figures differ from those of run 037, the release run of
+release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +214,7 @@ record "Release run from a clean checkout"), whose database run 037 repeats.
      - Result
    * - ``scan-shift``
      - final netlist
-     - PASS: 9,716 scan flops and 9 lockup latches in chains of 1,213 to 1,215 flops, each
+     - PASS: 9,724 scan flops and 9 lockup latches in chains of 1,214 to 1,216 flops, each
        shifts a 300-bit pattern intact
    * - ``four-state-rtl``
      - RTL
@@ -221,38 +224,42 @@ record "Release run from a clean checkout"), whose database run 037 repeats.
      - PASS: the same run on the kit's cell models, no unknown output
    * - ``clock-slew``
      - final database, extracted
-     - PASS: 23,329 clock tree pins in ``func`` and 23,313 in ``shift``, the board side of
-       the pads left out; worst 0.508 ns at slow (``u_clock_divider/u_clk_cap_buf/A``),
-       0.394 ns at typical, 0.347 ns at fast; none over 0.6 ns (run 033: five pins at up to
-       0.762 ns)
+     - PASS: 23,841 clock tree pins in ``func`` and 23,825 in ``shift``, the board side of
+       the pads left out; worst 0.529 ns at slow (the clock pin of a lane gate of ring
+       controller 2, ``g_channel[1].g_lane[3].u_lane_gate``), 0.421 ns at typical, 0.346 ns
+       at fast, in both modes; none over 0.6 ns (run 033: five pins at up to 0.762 ns)
    * - ``tm2-spacing``
      - final GDS
      - PASS: 234 TopMetal2 shapes wider than 5 um, pad straps included, no place under 5 um
    * - ``capture-phase``
      - final database, extracted
-     - PASS: worst setup 10.95 ns and hold 3.70 ns (slow), 11.78 and 3.72 ns (typical),
-       12.26 and 3.76 ns (fast); at the slow corner the outputs change 4.80 to 5.19 ns after
-       ``cap_clk`` rises, 0.45 to 0.85 ns later than half a cycle
+     - PASS: worst setup 10.86 ns and hold 3.80 ns (slow), 11.72 and 3.79 ns (typical),
+       12.21 and 3.81 ns (fast); at the slow corner the outputs change 4.90 to 5.29 ns after
+       ``cap_clk`` rises, 0.56 to 0.94 ns later than half a cycle
    * - ``layout-figures``
      - final database, extracted
-     - PASS against 0.8 ns (``func``) and 1.0 ns (``shift``): utilization 63.9%, 81,415
-       cells; ``clk`` skew at slow 0.517 ns over 9,257 registers in ``func`` and 0.581 ns
-       over 9,725 in ``shift``, 0.350 and 0.410 ns at typical, 0.282 and 0.316 ns at fast.
-       The SRAM clock pins' mean is 0.604 ns ahead of the registers' mean at slow (target
-       0.6 ns)
+     - PASS against 0.8 ns (``func``) and 1.0 ns (``shift``): utilization 64.2%, 81,701
+       cells; ``clk`` skew at slow 0.684 ns over 9,265 registers in ``func`` and over 9,733
+       in ``shift``, 0.480 ns at typical and 0.363 ns at fast in both modes. The SRAM clock
+       pins' mean is 0.511 ns ahead of the registers' mean at slow (target 0.6 ns)
    * - ``ir-maps``
      - ``ir/`` of the sign-off run
-     - PASS: VDD 2.82 mV (0.235%), VSS 2.98 mV (0.248%); hottest VDD instances west at
-       (692, 1,614) um, hottest VSS north-west at (715 to 727, 1,837) um, beside ring RAM 4;
-       maps ``doc/images/ir_VDD_run037.png``, ``ir_VSS_run037.png``
+     - PASS: VDD 2.75 mV (0.229%), VSS 3.58 mV (0.298%); hottest VDD instances north-centre
+       at (1,614 to 1,620, 1,856) um, an input buffer of ring RAM 5 among them, hottest VSS
+       north-east at (1,735 to 1,741, 1,837) um, clock buffers among them; maps
+       ``doc/images/ir_VDD_run038.png``, ``ir_VSS_run038.png``
    * - ``signal-layers``
      - final DEF
-     - PASS: 80,862 routed signal and clock nets on Metal1 to Metal5, 50 ports on bond pads
+     - PASS: 81,092 routed signal and clock nets on Metal1 to Metal5, 50 ports on bond pads
    * - ``bist-final``
      - final netlist
-     - PASS: 9 of 9 macros written and read back by the BIST, 0 bench errors
+     - PASS: 9 of 9 macros written and read back by the BIST, and every word of both
+       capture RAMs read back on port B, 0 bench errors. With a planted fault it fails: port
+       B read data bit 17 of capture RAM 0 stuck at 0 gives ``BIST_FAIL`` 0x080 and capture
+       RAM 0 failing at address 0x000; port B address bit 2 of capture RAM 1 stuck at 0
+       gives 0x100 and capture RAM 1 failing at 0x004
 
-The ``clk`` latency of run 037 at the slow corner is given by branch below, in ns. The
+The ``clk`` latency of run 038 at the slow corner is given by branch below, in ns. The
 plain, gated and SRAM branches are the same in both modes, and the test clock mux branches
 carry ``clk`` in ``shift`` only. The SRAM row counts the 11 functional and 11 BIST clock
 pins, which are not in the skew. Run 031 had 1.091 ns of skew in ``func`` and 1.468 ns in
@@ -267,40 +274,39 @@ pins, which are not in the skew. Run 031 had 1.091 ns of skew in ``func`` and 1.
      - Mean
      - Largest
    * - plain
-     - 3,319
-     - 2.870
-     - 3.108
-     - 3.320
+     - 3,325
+     - 2.857
+     - 3.152
+     - 3.418
    * - clock-gated
-     - 5,938
-     - 2.966
-     - 3.159
-     - 3.387
+     - 5,940
+     - 2.835
+     - 3.109
+     - 3.519
    * - SRAM
      - 22
-     - 2.459
-     - 2.537
-     - 2.619
+     - 2.548
+     - 2.613
+     - 2.706
    * - ``u_mux_cap_fall``
      - 20
-     - 2.806
-     - 2.833
-     - 2.894
+     - 3.217
+     - 3.241
+     - 3.286
    * - ``u_mux_rmii``
      - 357
-     - 2.965
-     - 3.029
-     - 3.087
+     - 3.073
+     - 3.142
+     - 3.226
    * - ``u_mux_spi``
      - 91
-     - 3.037
-     - 3.079
-     - 3.130
+     - 3.098
+     - 3.149
+     - 3.224
 
-The earliest pins are the capture buffer's read pointer and the capture RAM's read register
-(2.870 ns, plain), and in ``shift`` the capture output registers behind ``u_mux_cap_fall``
-(2.806 ns). The latest are the stamp filter's identifier words of channel 10 behind their
-clock gate (3.387 ns). The lockup latches of the RMII and SPI chains, the latest in run 033
-(3.65 ns), take earlier taps below their test muxes, and the RMII branch, 2.564 to 3.647 ns in
-run 033, spreads 0.12 ns. Sign-off judges the skew only at the registers on port paths, where
-it passes in both modes.
+The earliest pins are the lane values of ring controller 0, channel 0, lane 0, behind their
+clock gate (2.835 ns), and the latest the waiting words of ring controller 2, channel 0,
+behind theirs (3.519 ns), in both modes; the test clock mux branches lie between them. The
+lockup latches of the RMII and SPI chains, the latest in run 033 (3.65 ns), are not among
+the five latest, and the RMII branch, 2.564 to 3.647 ns in run 033, spreads 0.15 ns.
+Sign-off judges the skew only at the registers on port paths, where it passes in both modes.
