@@ -148,6 +148,10 @@ export GRT_ADJUST_METAL3 = 0.3
 export GRT_ADJUST_UPPER = 0.1
 export GRT_CONGESTION_ITERATIONS = 20
 export ANTENNA_MARGIN_PCT = 30
+# A diode on an SRAM output's net within this distance of a gate on that net serves the gate
+# (flow/scripts/macro_diodes.tcl); legalization beside the read registers moved some new diodes
+# 25 to 90 um from their gates in a trial on the clock tree's database.
+export DIODE_RADIUS_UM = 50
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # Metal2 is crowded at these adjustments: the detailed router's first three passes leave about
 # 44,000, 23,000 and 23,000 markers at about ten minutes each, and the fourth 1,258 in five

@@ -33,7 +33,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/scripts/floorpl
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/scripts/pdn.tcl $(STAGE_SCRIPTS)
 	set -o pipefail; $(OPENROAD) $(FLOW_DIR)/scripts/pdn.tcl 2>&1 | tee $(BUILD_DIR)/logs/3_pdn.log
 
-$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_pdn.odb $(FLOW_DIR)/scripts/place.tcl $(STAGE_SCRIPTS)
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_pdn.odb $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/macro_diodes.tcl $(STAGE_SCRIPTS)
 	set -o pipefail; $(OPENROAD) $(FLOW_DIR)/scripts/place.tcl 2>&1 | tee $(BUILD_DIR)/logs/4_place.log
 
 # placed timing in each mode
@@ -84,7 +84,7 @@ $(BUILD_DIR)/5_1_scan.odb: $(BUILD_DIR)/4_place.odb $(FLOW_DIR)/scripts/scan.tcl
 $(BUILD_DIR)/5_2_cts.odb: $(BUILD_DIR)/5_1_scan.odb $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/hold.tcl $(FLOW_DIR)/scripts/clock_balance.tcl $(STAGE_SCRIPTS)
 	set -o pipefail; $(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_2_cts.log
 
-$(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb $(FLOW_DIR)/scripts/route.tcl $(STAGE_SCRIPTS)
+$(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb $(FLOW_DIR)/scripts/route.tcl $(FLOW_DIR)/scripts/macro_diodes.tcl $(STAGE_SCRIPTS)
 	set -o pipefail; $(OPENROAD) $(FLOW_DIR)/scripts/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_route.log
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_2_cts.odb $(FLOW_DIR)/scripts/cts_shift.tcl $(FLOW_DIR)/scripts/hold.tcl $(STAGE_SCRIPTS)
@@ -94,7 +94,7 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_2_cts.odb $(FLOW_DIR)/scripts/cts_shift.t
 # before: the first balances clk on the extracted wires and repairs what routing changed, the next ones what the previous round's own
 # routes changed (func setup at slow after each round: runs 027 and 028 -1.64, -2.89 and
 # -0.95 ns at a placement density of 0.62; run 030 -0.29, -0.11 and +0.04 ns at 0.48).
-ECO_SCRIPTS = $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/hold.tcl $(FLOW_DIR)/scripts/clock_balance.tcl $(STAGE_SCRIPTS)
+ECO_SCRIPTS = $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/macro_diodes.tcl $(FLOW_DIR)/scripts/hold.tcl $(FLOW_DIR)/scripts/clock_balance.tcl $(STAGE_SCRIPTS)
 $(BUILD_DIR)/6_eco1.odb: $(BUILD_DIR)/6_route.odb $(ECO_SCRIPTS)
 	set -o pipefail; ECO_IN=$(BUILD_DIR)/6_route.odb ECO_OUT=$(BUILD_DIR)/6_eco1 ECO_TAG=$(BUILD_DIR)/6_eco ECO_CLOCK_BALANCE=1 \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/7_eco.log
@@ -132,7 +132,8 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/scripts/gds.py
 	mv $(BUILD_DIR)/6_final.part.gds $@
 
 # Sign-off: every stage from synthesis to the final GDS, then every check of the command in both
-# modes at all three corners, then the project's own checks, each a make target in OWN_CHECKS.
+# modes at all three corners, then the project's own checks, each a make target in OWN_CHECKS;
+# the strict antenna check, the longest, runs beside the command from the start.
 # The own checks run after a failed sign-off too, and the rule fails if either does.
 SIGNOFF_THREADS ?= 8
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
@@ -141,8 +142,14 @@ OWN_CHECKS ?= own-checks
 .PHONY: signoff-flow
 signoff-flow: $(BUILD_DIR)/6_final.gds
 	status=0; \
+	mkdir -p $(OWN_DIR); \
+	$(MAKE) --no-print-directory antenna-strict >$(OWN_DIR)/antenna_strict.make.log 2>&1 & antenna=$$!; \
 	signoff run signoff/gomti_tcu.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
-	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target OWN_CHECK_TARGETS="$(filter-out antenna-strict,$(OWN_CHECK_TARGETS))" || status=1; \
+	done; \
+	wait $$antenna || { echo "own check failed: antenna-strict"; status=1; }; \
+	tail -5 $(OWN_DIR)/antenna_strict.make.log; \
 	exit $$status
 
 # picture of the final layout for the documents

@@ -7,7 +7,7 @@ OWN_SIGNOFF_OUT ?= build/signoff/full
 OWN_GDS ?= build/gomti_tcu/6_final.gds
 OWN_DEF ?= build/gomti_tcu/6_final.def
 OWN_DIR = build/own_checks
-OWN_CHECK_TARGETS = scan-shift four-state-rtl four-state-netlist clock-slew tm2-spacing capture-phase layout-figures ir-maps signal-layers bist-final
+OWN_CHECK_TARGETS = scan-shift four-state-rtl four-state-netlist clock-slew tm2-spacing capture-phase layout-figures ir-maps signal-layers bist-final antenna-strict
 
 .PHONY: own-checks $(OWN_CHECK_TARGETS)
 
@@ -71,6 +71,13 @@ ir-maps:
 	  { rm -rf $(IR_MAPS_VENV) && python3 -m venv $(IR_MAPS_VENV) && \
 	    $(IR_MAPS_VENV)/bin/pip install -q --disable-pip-version-check $(IR_MAPS_PACKAGES); }
 	set -o pipefail; IR_MAPS_PYTHON=$(IR_MAPS_VENV)/bin/python bash scripts/ir_maps.sh $(OWN_SIGNOFF_OUT) $(OWN_IR_LABEL) 2>&1 | tee $(OWN_DIR)/ir_maps.log
+
+# antennas in the final GDS with the metal and gates inside the macros, by the kit's deck made
+# stricter; it takes over half an hour on one core, so the sign-off rule starts it first
+antenna-strict:
+	@mkdir -p $(OWN_DIR)
+	set -o pipefail; ANTENNA_DEF=$(OWN_DEF) ANTENNA_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  bash scripts/antenna_strict.sh $(OWN_GDS) $(OWN_DIR)/antenna_strict 2>&1 | tee $(OWN_DIR)/antenna_strict.log
 
 # signal and clock wiring on Metal1 to Metal5; ports above it only on bond pads
 signal-layers:

@@ -372,6 +372,7 @@ set func_slack ${eco_tag}_func_slack.txt
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "all"}]
 source $::env(FLOW_DIR)/scripts/hold.tcl
 source $::env(FLOW_DIR)/scripts/clock_balance.tcl
+source $::env(FLOW_DIR)/scripts/macro_diodes.tcl
 
 # Balance clk once more on the routed and extracted wires (specification, Clock tree targets).
 # The tree stage balances on global routes, and after routing some trees still lay apart: on
@@ -484,6 +485,8 @@ switch $step {
     # tree, and repair_design stops (RSZ-3006) at a net with a held load.
     release $held
     repair_design
+    # diodes for the gates that this round's repairs put on the macros' nets (macro_diodes.tcl)
+    place_macro_diodes
     legalize_changed $cells
     report_figures "shift mode after repair"
     report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end

@@ -6,6 +6,10 @@ read_checked_sdc $::env(SDC_FILE)
 source $::env(KIT_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
+# antenna diodes: a place beside each macro input pin, kept through placement (macro_diodes.tcl)
+source $::env(FLOW_DIR)/scripts/macro_diodes.tcl
+reserve_macro_diodes
+
 # global placement
 global_placement -density $::env(PLACE_DENSITY)
 
@@ -213,6 +217,8 @@ if {[llength $chained]} {
   repair_timing -setup -repair_tns 100 -skip_buffering
   detailed_placement
 }
+# the reserved diodes join their pins' nets, now that the repairs are done
+join_reserved_diodes
 optimize_mirroring
 check_placement -verbose
 

@@ -18,6 +18,11 @@ set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_UPPER)
 set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_UPPER)
 
+# antenna diodes beside each SRAM input and each gate that an SRAM drives (macro_diodes.tcl)
+source $::env(FLOW_DIR)/scripts/macro_diodes.tcl
+legalize_diodes [place_macro_diodes]
+global_connect
+
 # global route
 # The rip-up passes on the last few overflowing cells at macro corners take most of the time and
 # clear few of them, so they are capped and the detailed router takes the rest.
@@ -59,7 +64,10 @@ foreach object $held {
   $object setDoNotTouch 0
 }
 global_route -start_incremental
+# the repair's buffers at SRAM pins are new gates on the macros' nets
+place_macro_diodes
 detailed_placement
+global_connect
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 puts "on the global routes, after repair"
