@@ -89,6 +89,21 @@ Checks
        item, which counts the ports too: the ports of this wire-bonded chip are its bond
        pads on TopMetal2. The ports on bond pads are listed, not failed.
      - Final DEF (``OWN_DEF``)
+   * - ``antenna-strict``, ``antenna_strict.sh``, ``antenna_strict.py``
+     - The kit's antenna deck (``antenna.drc`` of the kit's KLayout decks), in a copy made
+       stricter as 'signoff help closing' gives it for this kit: a driver's or diode's
+       diffusion counts only for the layers at and above the metal that joins it to the gate,
+       and it gives no other diode credit. It runs on the whole GDS, with the metal and gates
+       inside the SRAM macros, which sign-off's antenna check and ``check_antennas`` do not
+       see. Each gate over a cumulative metal or via limit (Ant.b, Ant.d; 200 for metal) is
+       listed with its worst ratio, its place and, with the final DEF, the instance that holds
+       it. An item up to a ratio of 220 stands (the strict copy's allowance in 'signoff help
+       closing'), one above it fails, and so does any item of the deck's other rules. The
+       check fails where the deck's copy does not take all four edits, where KLayout fails,
+       takes over 90 minutes or does not reach the deck's last rule, or where its report
+       cannot be read. It takes over half an hour on one core, so ``make signoff`` starts it
+       beside the sign-off command.
+     - Final GDS and DEF
 
 The clock trace of ``scan-shift`` follows each scan flop's and lockup latch's clock pin
 through buffers, inverters, clock gates and the test clock muxes to the ``clk`` pad, so it

@@ -130,3 +130,27 @@ in ``shift`` only, so ``func`` still passes.
    layout_figures:   func slow_1p08V_125C: clk skew 2.112 ns over 9257 registers, target 2.200 ns, met
    layout_figures:   shift slow_1p08V_125C: clk skew 3.057 ns over 9725 registers, target 2.200 ns, over
    layout_figures: FAIL
+
+Strict antenna check, on a small layout of its own (``tests/faults/antenna_plate.py``): one
+``sg13g2_inv_1`` whose input carries a 100 um square Metal1 plate, and the same with an
+``sg13g2_antennanp`` joined to the plate on Metal1 (``--diode``). The first fails on both
+gates of the inverter, the second passes, so the edits of the deck's copy take and the
+report is read. Run on 2026-12-28 with the scripts of the commit that adds this record, 3 to 4
+seconds of KLayout each:
+
+.. code-block:: text
+
+   python3 tests/faults/antenna_plate.py build/antenna_fault/bad.gds
+   bash scripts/antenna_strict.sh build/antenna_fault/bad.gds build/antenna_fault/out_bad antenna_plate
+
+   antenna_strict: Ant.b_Metal1: ratio 41365.5 against 200.0 at (0.71, 0.96): FAILS
+   antenna_strict: Ant.b_Metal1: ratio 41365.5 against 200.0 at (0.71, 2.63): FAILS
+   antenna_strict: 2 gates over a cumulative limit, 2 of them above 220; 0 items of other rules
+   ANTENNA STRICT FAIL
+   antenna_strict: FAIL
+
+   python3 tests/faults/antenna_plate.py build/antenna_fault/good.gds --diode
+   bash scripts/antenna_strict.sh build/antenna_fault/good.gds build/antenna_fault/out_good antenna_plate
+
+   antenna_strict: 0 gates over a cumulative limit, 0 of them above 220; 0 items of other rules
+   antenna_strict: PASS

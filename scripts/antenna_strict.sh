@@ -27,6 +27,9 @@ decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 command -v klayout >/dev/null || fail "no klayout"
 rm -rf "$out"
 mkdir -p "$out"
+# KLayout's deck takes a relative report path from the input's folder
+design=$(realpath "$design")
+out=$(realpath "$out")
 echo "antenna_strict: $design ($top)"
 
 # the stricter copy: no diode flag, and a layer's metal counts as nothing where a diode or
