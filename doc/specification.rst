@@ -493,6 +493,17 @@ tree, for 11% more wire (run 029). Each clock gate stands beside the root buffer
 since a gate whose registers lie on both sides of a ring RAM otherwise drove its root across
 the macro.
 
+Antenna diodes at the macros: the SRAM abstracts do not show where the macros' own gates and
+drivers join their wires, so sign-off's antenna check and the router's repair pass nets that
+break the kit's cumulative limit of 200 once the metal and gates inside a macro are counted;
+an SRAM input's own wire takes up to 41% of that limit. Each of the 2,610 signal input pins of
+the nine macros therefore has an ``sg13g2_antennanp`` of its own, reserved before global
+placement on the free sites nearest the pin, just outside the 10 um halo (12.8 to 19.3 um from
+the pin), and joined to the pin's net as it stands after each repair; each gate on a macro
+output's net has one beside it, within 50 um (``flow/scripts/macro_diodes.tcl``). The own check
+``antenna-strict`` runs the kit's antenna deck, made stricter so that a driver or diode
+counts only from the metal that joins it, on the whole GDS (Gomti-TCU own sign-off checks).
+
 RTL freeze
 ~~~~~~~~~~
 
