@@ -114,6 +114,9 @@ export CLOCK_TAP_RADIUS_UM = 800
 # delay of the buffer that drives a far tap's wire: an sg13g2_buf_8 with a short load at the slow
 # corner takes 0.17 to 0.20 ns (run 031, routed)
 export CLOCK_TAP_BUFFER_NS = 0.2
+# A clock net that the final ECO gives a repeater keeps on its driver each load within this
+# distance with no macro between them; the repeater takes the loads beyond (eco_final.tcl)
+export CLOCK_REPEAT_KEEP_UM = 300
 # The final ECO hangs a falling-edge element straight on a tap only within this distance, and a
 # farther one through a buffer of its own: a lockup latch hung straight on a tap net about
 # 400 um away saw a 180.7 ps edge at the typical corner, over sign-off's 150 ps (run 033).

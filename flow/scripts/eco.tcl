@@ -484,6 +484,14 @@ switch $step {
     # Release the held pad drivers first: the capture output registers load the scan enable
     # tree, and repair_design stops (RSZ-3006) at a net with a held load.
     release $held
+    # The final ECO's stages repair with the macro pins' diodes off their nets, so that the
+    # fan-out limit counts gates and pins only (detach_macro_pin_diodes, macro_diodes.tcl).
+    if {[info exists ::env(ECO_DETACH_PIN_DIODES)] && $::env(ECO_DETACH_PIN_DIODES)} {
+      if {[detach_macro_pin_diodes]} {
+        # the connections were changed outside the resizer (EST-0104 otherwise)
+        read_extracted $spef_route
+      }
+    }
     repair_design
     # diodes for the gates that this round's repairs put on the macros' nets (macro_diodes.tcl)
     place_macro_diodes

@@ -150,29 +150,57 @@ proc pull_falling_of {name root} {
 # macro's end, whose edge at the split buffers was 0.76 ns at the slow corner against the clock
 # path limit of 0.6 ns. The repeater stands at the centre of the net's global route guide that is
 # farthest from both the driver and the loads' centre (the detour's turn), outside the macros,
-# and drives every load; a net whose guides come no farther than 100 um from either end is left.
+# and drives the far loads; a net whose guides come no farther than 100 um from either end is
+# left. A load within CLOCK_REPEAT_KEEP_UM of the driver, with no macro in the box between the
+# two, stays on the driver: in run 039 the repeater of clknet_5_27_0_clk_in stood 970 um from
+# its driver at the turn round ring RAM 5 and took, besides the two clock gates across the
+# macro, three leaf buffers 144 to 231 um from the driver, whose registers then came about
+# 0.4 ns later and set the skew of clk in func (0.869 ns against 0.8 at slow, sign-off's
+# parasitics). Where every load is near, the repeater takes them all, as before.
 proc repeat_detoured_net {net} {
   set block [ord::get_db_block]
   lassign [load_xy [$net getFirstOutput]] driver_x driver_y
-  set loads {}
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-      lassign [load_xy $iterm] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  set load_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set load_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       lappend macros [$inst getBBox]
     }
   }
+  set keep [expr {$::env(CLOCK_REPEAT_KEEP_UM) * [$block getDbUnitsPerMicron]}]
+  set loads {}
+  set near {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [load_xy $iterm] x y
+    set crossed 0
+    foreach macro $macros {
+      if {min($x, $driver_x) <= [$macro xMax] && max($x, $driver_x) >= [$macro xMin]
+          && min($y, $driver_y) <= [$macro yMax] && max($y, $driver_y) >= [$macro yMin]} {
+        set crossed 1
+        break
+      }
+    }
+    if {!$crossed && abs($x - $driver_x) + abs($y - $driver_y) <= $keep} {
+      lappend near $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    set loads $near
+    set near {}
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [load_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set load_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set load_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   set best ""
   set best_score 100000
   foreach guide [$net getGuides] {
@@ -214,9 +242,10 @@ proc repeat_detoured_net {net} {
   }
   [$buffer findITerm X] connect $repeated
   [$buffer findITerm A] connect $net
-  puts [format "%s: repeater at (%.0f, %.0f) um, %.0f um from the driver and %.0f um from the loads' centre by the guides" \
+  puts [format "%s: repeater at (%.0f, %.0f) um, %.0f um from the driver and %.0f um from the loads' centre by the guides; %d loads on the repeater, %d near ones kept on the driver" \
     [$net getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
-    [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}] [expr {(abs($x - $load_x) + abs($y - $load_y)) / 1000.0}]]
+    [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}] [expr {(abs($x - $load_x) + abs($y - $load_y)) / 1000.0}] \
+    [llength $loads] [llength $near]]
   return 1
 }
 
@@ -255,6 +284,51 @@ foreach pin [get_pins -hierarchical *] {
     [$inst getName] $master]
 }
 puts "[dict size $strengthened] clock drivers strengthened"
+# macro data inputs: the driver of each macro input pin over the same bound, a buffer weaker
+# than sg13g2_buf_8, is made sg13g2_buf_8 where it stands. In run 039 the final stage's fan-out
+# repair left a sg13g2_buf_1 95 um from five BIST data pins of ring RAM 5 and their diodes, and
+# their edge was 0.70 ns at the slow corner in sign-off, against the macro's 0.595 ns. A driver
+# of another kind is listed and left.
+set macro_drivers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [sta::find_pin [$iterm getName /]]
+    if {$pin eq "NULL" || $pin eq "" || [sta::is_clock $pin]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $clock_slew_bound} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+    if {[dict exists $strengthened [$driver_inst getName]]} {
+      continue
+    }
+    if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+      replace_cell [sta::find_instance [$driver_inst getName]] sg13g2_buf_8
+      dict set strengthened [$driver_inst getName] 1
+      incr macro_drivers
+      puts [format "%s: %.3f ns, its driver %s (%s) made sg13g2_buf_8" [$iterm getName /] $slew \
+        [$driver_inst getName] $master]
+    } else {
+      puts [format "%s: %.3f ns, its driver %s (%s) left as it is" [$iterm getName /] $slew \
+        [$driver_inst getName] $master]
+    }
+  }
+}
+puts "$macro_drivers macro input drivers strengthened"
 set repeated 0
 foreach net [dict values $detoured] {
   incr repeated [repeat_detoured_net $net]
@@ -352,7 +426,9 @@ report_figures "func mode after the final ECO's sizing"
 write_func_slack $func_slack $::env(FUNC_GUARD_NS)
 write_db ${eco_tag}_func.odb
 
-# shift hold, then route, extract and report, as a round does
+# shift hold, then route, extract and report, as a round does; the shift step's repair takes
+# the macro pins' diodes off their nets first (detach_macro_pin_diodes, macro_diodes.tcl)
+set ::env(ECO_DETACH_PIN_DIODES) 1
 run_step shift
 run_step route
 run_step extract_final

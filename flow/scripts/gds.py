@@ -202,15 +202,17 @@ def clear_crowded(number, fill_cells, label):
 # Squares 2 um clear of pads, and of the memories below Metal5, which draw nothing on it.
 # Metal1 also keeps out of the cells. The routing at the centre of the core leaves Metal2 and
 # Metal5 too little room for 3 um squares 0.8 um clear of the wires, and the kit's density
-# deck found 21% of Metal2 and 24% of Metal5 in its windows there (at least 25%). These two
-# layers are filled 0.5 um clear of wires in passes, large squares and then 1.2 um squares,
+# deck found 21% of Metal2 and 24% of Metal5 in its windows there (at least 25%), and in run 039
+# 24.9% of Metal4 in the window from (1200, 1200) to (2000, 2000) um. These three layers are
+# filled 0.5 um clear of wires in passes, large squares and then 1.2 um squares,
 # each free polygon from its own origin (kit: fill 1 to 5 um wide, 0.42 um from metal and from
 # other fill). Metal2 starts with 5 um squares: with 3 um squares first, the layout of the
 # lower placement density had 34.4% of Metal2 over the die against the kit's global 35% (M2.j,
 # run 030); with 5 um squares first the same layout has 36.6%, and its 800 um windows 26.9 to
-# 43.5% (kit: 25 to 75%), in the project's own measure of that GDS.
+# 43.5% (kit: 25 to 75%), in the project's own measure of that GDS. With the 1.2 um pass on
+# Metal4, run 039's layout has 32.1% of Metal4 in that window in the same measure.
 metals = {"metal1": (8, [(3.0, 0.6)], 0.8), "metal2": (10, [(5.0, 0.6), (3.0, 0.6), (1.2, 0.5)], 0.5),
-          "metal3": (30, [(2.4, 1.2)], 0.8), "metal4": (50, [(2.4, 1.2)], 0.8),
+          "metal3": (30, [(2.4, 1.2)], 0.8), "metal4": (50, [(2.4, 1.2), (1.2, 0.5)], 0.5),
           "metal5": (67, [(2.4, 1.2), (1.2, 0.5)], 0.5)}
 for label, (number, passes, clearance) in metals.items():
     drawn = shapes_of((number, 0), (number, 2))

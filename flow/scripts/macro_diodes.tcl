@@ -269,6 +269,29 @@ proc place_macro_diodes {} {
   return $new
 }
 
+# Take each macro input pin's own diode off its net, for a repair_design that follows: the
+# Liberty's fan-out limit of 8 counts a diode as a load, so a net of five BIST data pins and
+# their five diodes reads as fan-out 10, and each ECO step split it again behind a new
+# sg13g2_buf_1, whose diodes place_macro_diodes then joined back (six such nets, six buffers a
+# step, in run 039). Sign-off counts a diode as capacitance and not as fanout. The diodes are
+# joined again by place_macro_diodes after the repair; each adds about 1.1 fF.
+proc detach_macro_pin_diodes {} {
+  set block [ord::get_db_block]
+  set detached 0
+  foreach inst [$block getInsts] {
+    if {![string match macro_diode_* [$inst getName]]} {
+      continue
+    }
+    set pin [$inst findITerm A]
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+      incr detached
+    }
+  }
+  puts "macro diodes: $detached input pin diodes taken off their nets for the repair"
+  return $detached
+}
+
 # Legalize the new diodes with every other placed cell locked, so that the placement that timing
 # was repaired on stays as it is.
 proc legalize_diodes {diodes} {
