@@ -349,8 +349,12 @@ Where a clock net's pin is still over 0.55 ns at the final ECO and its driver is
 kit's strongest buffer, the slow edge comes from the wire: in run 033 a padding buffer below
 ring RAM 4 drove five split buffers above it through a route of about 1.7 mm round the macro's
 end (0.76 ns at the split buffers at the slow corner). Such a net gets a repeater at the
-centre of its global route guide farthest from both its driver and its loads, outside the
-macros.
+centre of its global route guide farthest from both its driver and its far loads, outside the
+macros, and drives the far loads; a load within 300 um of the driver with no macro between
+them stays on the driver. In run 039 a repeater that took every load of
+``clknet_5_27_0_clk_in``, three leaf buffers within 231 um of the driver among them, made
+their registers about 0.4 ns later, and they set the skew of ``clk`` in ``func`` (0.869 ns at
+slow).
 
 Resets
 ------
@@ -500,7 +504,11 @@ an SRAM input's own wire takes up to 41% of that limit. Each of the 2,610 signal
 the nine macros therefore has an ``sg13g2_antennanp`` of its own, reserved before global
 placement on the free sites nearest the pin, just outside the 10 um halo (12.8 to 19.3 um from
 the pin), and joined to the pin's net as it stands after each repair; each gate on a macro
-output's net has one beside it, within 50 um (``flow/scripts/macro_diodes.tcl``). The own check
+output's net has one beside it, within 50 um (``flow/scripts/macro_diodes.tcl``). The Liberty's
+fan-out limit of 8 counts a diode as a load, where sign-off counts it as capacitance only, so
+the final ECO's stages run their fan-out repair with the pin diodes off their nets and join
+them again after it; the final ECO also makes a weak buffer that drives a macro input over
+0.55 ns at the slow corner on the routed wires a ``sg13g2_buf_8``. The own check
 ``antenna-strict`` runs the kit's antenna deck, made stricter so that a driver or diode
 counts only from the metal that joins it, on the whole GDS (Gomti-TCU own sign-off checks).
 
