@@ -38,3 +38,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cells,are
 037_release_run_final,2026-12-27,a4c7be8,sign-off (OPEN),0.067,0,0.046,0,0,81415,1406670,"release run of release 1.0 at the release commit: one make signoff from a clean checkout of a4c7be8 with an empty HOME, never moved (5 h 6 min; sign-off 102.8 min), exit 0; same database (MD5 of 6_final.odb and 6_final.v), stage logs, 96 of 97 sign-off figures, worst paths, own-check figures, layout picture and IR maps as run 036; SIGNOFF OPEN: 29 pass, routing top_layer tool row open (tried again in this run); every own check passes; views read back +0.067 setup, +0.046 hold; stricter antenna probe 0 items"
 038_release_1_1,2026-12-27,8e34708..5a68a71,sign-off (OPEN),0.073,0,0.050,0,0,81701,1419325,"layout of release 1.1: five RTL changes and the SPI constraints; flow from a clean checkout of 8e34708 (2 h 25 min), final ECO again at 5a68a71 after the first sign-off failed crossings on u_can_rx[6].u_sync.stage1 launching lockup_latch_5 (now swapped by scan_restitch.tcl); make signoff in a clean checkout of 5a68a71 on those results: SIGNOFF OPEN, 28 pass, routing top_layer tool row open; every own check passes; planted port B faults fail BIST on the final netlist; SRAM clock pins 0.51 ns ahead against the 0.6 ns target"
 039_antenna_diodes,2026-12-28,640ebd5..f0677ca,sign-off (FAIL),0.105,0,0.045,0,1,86308,1453316,"antenna diodes at all 2610 SRAM input pins and 885 gates on macro outputs (3812 antenna cells); flow from synthesis in a clean clone (3 h 51 min), make signoff in a clean clone of f0677ca: SIGNOFF FAIL, 26 pass: electrical (five BIST data pins of ring RAM 5 at 0.702 ns against 0.595 ns behind a sg13g2_buf_1 fan-out buffer that each ECO step made again because the Liberty fan-out limit counts the diodes) and drc (M4Fil.h 24.897% against 25%); routing top_layer tool row open; own check layout-figures failed (clk skew 0.869 ns in func against 0.8 ns, a clock repeater on the near loads); strict antenna check passed (2 gates at 200.1, 0 above 220)"
+040_final_eco_fixes,2026-12-28,22cabfa..9c92e99,sign-off (OPEN),0.112,0,0.050,0,0,86147,1450845,"run 039 from its third-round database with the final ECO changed: pin diodes off their nets for the final stages' fan-out repair (no new fan-out buffer), a weak driver of a slow macro input made sg13g2_buf_8, a clock repeater keeps near loads on its driver, Metal4 filled in two passes; make signoff in a clean clone of 9c92e99: SIGNOFF OPEN, 28 pass, routing top_layer tool row open; electrical and drc pass; every own check passes (clk skew 0.706 ns in func); strict antenna check 2 gates at 200.1 stand, 0 above 220"
