@@ -8,12 +8,17 @@ from the 16-bit capture port. Larger loggers fit several parts. These notes are 
 engineers who bond it, lay out its board or join several parts in one logger. What is seen
 at the pins and in the registers is specified in the Gomti-TCU interface document.
 
-The figures below come from run 038, the layout of release 1.1 (run record "Layout of the
-changed RTL (release 1.1)"), where it is named, and otherwise from run 017, the first whole
-sign-off of the frozen RTL, whose pad ring and floorplan run 038 keeps. Run 038 lays out the
-changed RTL anew, so its figures differ from those of run 037, the release run of release
-1.0. Its sign-off verdict is SIGNOFF OPEN, with one item under a 'tool:' row, so it is not
-signed off (README, Status).
+The hand-off layout is that of run 040, release 1.2 (run record "Final ECO after the antenna
+diodes (release 1.2)"): the layout of release 1.1 with antenna diodes at the SRAM macros, the
+same RTL, pad ring and floorplan. The figures below come from run 038, the layout of release
+1.1 (run record "Layout of the changed RTL (release 1.1)"), where it is named, and otherwise
+from run 017, the first whole sign-off of the frozen RTL, whose pad ring and floorplan runs 038
+and 040 keep; they were not measured again on run 040 unless run 040 is named. Run 040's
+sign-off gives, for comparison: func setup +0.112 ns at slow and hold +0.050 ns at fast, 81.3
+mW in the workload window at typical, static drop 0.265% on VDD and 0.268% on VSS, and the
+capture port's hold at the pins 3.71 ns at slow beyond the 2 ns needed (own check
+capture-phase). Its sign-off verdict is SIGNOFF OPEN, with one item under a 'tool:' row, so it
+is not signed off (README).
 
 Supplies
 --------

@@ -214,11 +214,12 @@ Each check was run once on a damaged copy, and failed.
 Latest results
 --------------
 
-The checks ran at the end of ``make signoff`` on run 038, the layout of release 1.1 (run
-record "Layout of the changed RTL (release 1.1)"), on its final netlist, database with the
-sign-off run's extracted parasitics, GDS and DEF, and every check passes. Run 038 lays out
-the changed RTL anew, so its figures differ from those of run 037, the release run of
-release 1.0.
+The checks ran at the end of ``make signoff`` on run 040, the layout of release 1.2 (run
+record "Final ECO after the antenna diodes (release 1.2)"), on its final netlist, database
+with the sign-off run's extracted parasitics, GDS and DEF, and every check passes; the strict
+antenna check ran beside the sign-off command. Run 040 adds the antenna diodes to the layout
+of release 1.1, so its figures differ from those of run 038. On run 039, the same layout
+before its final ECO was mended, ``layout-figures`` failed (below).
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +228,12 @@ release 1.0.
    * - Check
      - Input
      - Result
+   * - ``antenna-strict``
+     - final GDS
+     - PASS: KLayout 2,323 s; two gate polygons of ``u_reg_file/_2774_`` (``sg13g2_a22oi_1``)
+       at 200.1 on Metal4 against 200 stand (at most 220), none above 220, no item of another
+       rule and none at a macro pin (run 039's GDS: the same two; release 1.1's GDS: 259 at
+       ring RAM 5's ``A_BIST_ADDR[5]``)
    * - ``scan-shift``
      - final netlist
      - PASS: 9,724 scan flops and 9 lockup latches in chains of 1,214 to 1,216 flops, each
@@ -239,46 +246,47 @@ release 1.0.
      - PASS: the same run on the kit's cell models, no unknown output
    * - ``clock-slew``
      - final database, extracted
-     - PASS: 23,841 clock tree pins in ``func`` and 23,825 in ``shift``, the board side of
-       the pads left out; worst 0.529 ns at slow (the clock pin of a lane gate of ring
-       controller 2, ``g_channel[1].g_lane[3].u_lane_gate``), 0.421 ns at typical, 0.346 ns
-       at fast, in both modes; none over 0.6 ns (run 033: five pins at up to 0.762 ns)
+     - PASS: 23,942 clock tree pins in ``func`` and 23,926 in ``shift``, the board side of
+       the pads left out; worst 0.505 ns at slow (the input of a split buffer of ring
+       controller 4, ``clkbuf_split15058``), 0.427 ns at typical, 0.373 ns at fast, in both
+       modes; none over 0.6 ns (run 033: five pins at up to 0.762 ns)
    * - ``tm2-spacing``
      - final GDS
      - PASS: 234 TopMetal2 shapes wider than 5 um, pad straps included, no place under 5 um
    * - ``capture-phase``
      - final database, extracted
-     - PASS: worst setup 10.86 ns and hold 3.80 ns (slow), 11.72 and 3.79 ns (typical),
-       12.21 and 3.81 ns (fast); at the slow corner the outputs change 4.90 to 5.29 ns after
-       ``cap_clk`` rises, 0.56 to 0.94 ns later than half a cycle
+     - PASS: worst setup 11.03 ns and hold 3.71 ns (slow), 11.83 and 3.73 ns (typical),
+       12.28 and 3.78 ns (fast)
    * - ``layout-figures``
      - final database, extracted
-     - PASS against 0.8 ns (``func``) and 1.0 ns (``shift``): utilization 64.2%, 81,701
-       cells; ``clk`` skew at slow 0.684 ns over 9,265 registers in ``func`` and over 9,733
-       in ``shift``, 0.480 ns at typical and 0.363 ns at fast in both modes. The SRAM clock
-       pins' mean is 0.511 ns ahead of the registers' mean at slow (target 0.6 ns)
+     - PASS against 0.8 ns (``func``) and 1.0 ns (``shift``): utilization 64.9%, 86,147
+       cells; ``clk`` skew at slow 0.706 ns over 9,265 registers in ``func`` and over 9,733
+       in ``shift``, 0.536 ns at typical and 0.423 ns at fast in both modes. The SRAM clock
+       pins' mean is 0.464 ns ahead of the registers' mean at slow (target 0.6 ns). On run
+       039 it failed: 0.869 ns in ``func`` at slow (2.794 to 3.663 ns), the latest registers
+       behind a clock repeater that the final ECO had given three near leaf buffers
    * - ``ir-maps``
      - ``ir/`` of the sign-off run
-     - PASS: VDD 2.75 mV (0.229%), VSS 3.58 mV (0.298%); hottest VDD instances north-centre
-       at (1,614 to 1,620, 1,856) um, an input buffer of ring RAM 5 among them, hottest VSS
-       north-east at (1,735 to 1,741, 1,837) um, clock buffers among them; maps
-       ``doc/images/ir_VDD_run038.png``, ``ir_VSS_run038.png``
+     - PASS: VDD 3.18 mV (0.265%), VSS 3.22 mV (0.268%); hottest VDD instances east at
+       (1,942, 1,168) um, clock buffers among them, hottest VSS north-centre at (1,620,
+       1,913) um; maps ``doc/images/ir_VDD_run040.png``, ``ir_VSS_run040.png``
    * - ``signal-layers``
      - final DEF
-     - PASS: 81,092 routed signal and clock nets on Metal1 to Metal5, 50 ports on bond pads
+     - PASS: 82,064 routed signal and clock nets on Metal1 to Metal5, 50 ports on bond pads
    * - ``bist-final``
      - final netlist
      - PASS: 9 of 9 macros written and read back by the BIST, and every word of both
-       capture RAMs read back on port B, 0 bench errors. With a planted fault it fails: port
+       capture RAMs read back on port B, 0 bench errors. With a planted fault it fails, on
+       run 038's final netlist: port
        B read data bit 17 of capture RAM 0 stuck at 0 gives ``BIST_FAIL`` 0x080 and capture
        RAM 0 failing at address 0x000; port B address bit 2 of capture RAM 1 stuck at 0
        gives 0x100 and capture RAM 1 failing at 0x004
 
-The ``clk`` latency of run 038 at the slow corner is given by branch below, in ns. The
+The ``clk`` latency of run 040 at the slow corner is given by branch below, in ns. The
 plain, gated and SRAM branches are the same in both modes, and the test clock mux branches
 carry ``clk`` in ``shift`` only. The SRAM row counts the 11 functional and 11 BIST clock
-pins, which are not in the skew. Run 031 had 1.091 ns of skew in ``func`` and 1.468 ns in
-``shift`` at slow, run 017 2.11 ns in ``func``.
+pins, which are not in the skew. Run 038 had 0.684 ns of skew in both modes at slow, run 031
+1.091 ns in ``func`` and 1.468 ns in ``shift``, run 017 2.11 ns in ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -290,38 +298,38 @@ pins, which are not in the skew. Run 031 had 1.091 ns of skew in ``func`` and 1.
      - Largest
    * - plain
      - 3,325
-     - 2.857
-     - 3.152
-     - 3.418
+     - 2.774
+     - 3.108
+     - 3.393
    * - clock-gated
      - 5,940
-     - 2.835
-     - 3.109
-     - 3.519
+     - 2.891
+     - 3.069
+     - 3.481
    * - SRAM
      - 22
-     - 2.548
-     - 2.613
-     - 2.706
+     - 2.421
+     - 2.619
+     - 2.863
    * - ``u_mux_cap_fall``
      - 20
-     - 3.217
-     - 3.241
-     - 3.286
+     - 2.917
+     - 2.944
+     - 2.984
    * - ``u_mux_rmii``
      - 357
-     - 3.073
-     - 3.142
-     - 3.226
+     - 3.076
+     - 3.146
+     - 3.204
    * - ``u_mux_spi``
      - 91
      - 3.098
-     - 3.149
-     - 3.224
+     - 3.164
+     - 3.232
 
-The earliest pins are the lane values of ring controller 0, channel 0, lane 0, behind their
-clock gate (2.835 ns), and the latest the waiting words of ring controller 2, channel 0,
-behind theirs (3.519 ns), in both modes; the test clock mux branches lie between them. The
-lockup latches of the RMII and SPI chains, the latest in run 033 (3.65 ns), are not among
-the five latest, and the RMII branch, 2.564 to 3.647 ns in run 033, spreads 0.15 ns.
+The earliest pin is ``lockup_latch_6``, a falling-edge element of ``clk`` that the final ECO
+hangs on an earlier tap (2.774 ns), then the clock divider's resampling flop and
+``lockup_latch_0`` (2.810 ns); the latest are the waiting words of ring controller 4, channel
+1, and of ring controller 2, channel 0, behind their clock gates (3.481 and 3.460 ns), in both
+modes. The test clock mux branches lie between them.
 Sign-off judges the skew only at the registers on port paths, where it passes in both modes.

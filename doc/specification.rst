@@ -549,6 +549,16 @@ frozen RTL is now that of commit 7297a75.
 Releases
 ~~~~~~~~
 
+Release 1.2 is the frozen RTL of commit 7297a75 with the flow of commit 22cabfa, and its
+layout is that of run 040 (run record "Final ECO after the antenna diodes (release 1.2)"): run
+039's flow from a clean checkout of commit 640ebd5 up to the third ECO round, the final ECO
+stages and the GDS again at 22cabfa, and sign-off, the own checks and the unit tests from a
+clean checkout of 9c92e99 on those results. It adds the antenna diodes at the SRAM macros
+(Floorplan). Its sign-off verdict is SIGNOFF OPEN on the same ``top_layer`` item alone, so
+release 1.2 is not signed off either. Every own check passes on its database, the strict
+antenna check among them. Release 1.1's GDS breaks the kit's antenna rule at a pin of ring RAM
+5 once the macro's own metal and gates are counted.
+
 Release 1.1 is commit 5a68a71, the frozen RTL of commit 7297a75 with the flow of commit
 5a68a71, and its layout is that of run 038 (run record "Layout of the changed RTL (release
 1.1)"): the flow from a clean checkout of commit 8e34708, its final ECO stages again at
